@@ -35,6 +35,7 @@ PNR             := laypnr
 PNR_VERSION     := $(PNR) --version
 PNR_FLAGS       := -no_init -no_splash -exit -threads $(THREADS)
 PNR_RUN          = $(PNR) $(PNR_FLAGS)
+PNR_HOOKS       := tools/layout_hooks.tcl
 
 #------------------------------------------------------------------------------
 # Simulation (poppy)
