@@ -89,6 +89,8 @@ while {[llength $queue]} {
         set inst   [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin    [[$iterm getMTerm] getName]
+        # An antenna diode on a clock net is protection, not a sink
+        if {[regexp {^sky130_fd_sc_hd__diode_[0-9]+$} $master]} continue
         if {[is_repeater $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $clock] }
