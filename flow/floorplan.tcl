@@ -292,8 +292,42 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + [$box dx] * double([$box dy]) / $dbu / $dbu}]
 }
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+
+# Macros with their halos within the core, and each keep-out less the halos
+# that it overlaps (halos never overlap each other: every channel is wider
+# than two halos)
+proc box_overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set w [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    set h [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    expr {$w > 0 && $h > 0 ? $w * $h : 0.0}
+}
+set core_um [list $core_left $core_bottom $core_right $core_top]
+set halo_boxes {}
+set halo_area 0.0
+foreach {unit inst} $srams {
+    set box [$inst getBBox]
+    set halo_box [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+                       [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+    lappend halo_boxes $halo_box
+    set halo_area [expr {$halo_area + [box_overlap $halo_box $core_um]}]
+}
+set keepout_net 0.0
+foreach keepout [$block getBlockages] {
+    set box [$keepout getBBox]
+    set keepout_box [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    set area [box_overlap $keepout_box $core_um]
+    foreach halo_box $halo_boxes { set area [expr {$area - [box_overlap $keepout_box $halo_box]}] }
+    set keepout_net [expr {$keepout_net + $area}]
+}
 puts [format "area die        %12.0f um2  %.2f x %.2f um" [expr {$die_width * $die_height}] $die_width $die_height]
 puts [format "area core       %12.0f um2" $core_area]
+puts [format "area margins    %12.0f um2  outside the core" [expr {$die_width * $die_height - $core_area}]]
+puts [format "area srams      %12.0f um2  with their halos, within the core" $halo_area]
+puts [format "area keep-outs  %12.0f um2  less the halos they overlap" $keepout_net]
+puts [format "area row edges  %12.0f um2  lost at macro and keep-out edges" [expr {$core_area - $halo_area - $keepout_net - $row_area}]]
 puts [format "area free rows  %12.0f um2" $row_area]
 puts [format "area cells      %12.0f um2  scan flip-flops included, taps excluded" $cell_area]
 puts [format "utilization     %12.1f %%   of the free rows, target %.0f %%" [expr {100.0 * $cell_area / $row_area}] [expr {100.0 * $utilization_target}]]

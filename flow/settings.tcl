@@ -41,8 +41,8 @@ set_thread_count $thread_count
 # Floorplan
 #------------------------------------------------------------------------------
 # Outline, derived in the floorplan document from the measured cell area
-set die_width             1670.0
-set die_height            2505.0
+set die_width             1676.0
+set die_height            2514.0
 set utilization_target    0.45
 
 # Core margins (um). The west and east margins carry the shared port-0 write
