@@ -21,30 +21,49 @@ buffer_ports -inputs
 #------------------------------------------------------------------------------
 # Clock trees
 #------------------------------------------------------------------------------
-# Both clocks get a tree from their port, balanced over every flip-flop and
-# SRAM clock pin. The builder spends skew on timing unless it is bounded, so
-# the bound leaves room under the skew target for routing. Its own rules are
-# off: the trunk rule is given to the nets above the leaf buffers below.
+# clk gets the tree of clock_tree.tcl: copies of its clock gates in the
+# regions, and a trunk of inverters from the port over the die. pclk, with 99
+# registers near its port, gets the builder's tree, bounded in skew. The
+# builder's own rules are off: the trunk rule is given to the nets above the
+# leaf buffers below.
+source flow/clock_tree.tcl
 estimate_parasitics -placement
 create_trunk_rule
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
-# The trunks slow down by up to 0.08 ns once routed, so the tree is built to
-# a clock slew limit under the constraints' own, which come back below.
+set tree_cells [ct_build_clk clk]
+note_value "clk tree cells, gate copies included" [llength $tree_cells]
+detailed_placement
+
 set_max_transition -clock_path $clock_build_slew [all_clocks]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets [[[$block findBTerm pclk] getNet] getName] \
+    -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_sink_slew -apply_ndr none
 detailed_placement
 
 #------------------------------------------------------------------------------
-# Port budgets behind the tree
+# Port budgets behind the tree, and balance
 #------------------------------------------------------------------------------
 # The port delays count from the mean clock arrival once the tree stands, so
-# the constraints are read again before any repair.
+# the constraints are read again before the balance and any repair.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-note_timing "tree built, before repair"
+note_timing "tree built"
+note_clocks [clock_networks]
+
+ct_balance $tree_cells
+set tree_cells $::ct_new_cells
+note_value "clk tree cells after the balance" [llength $tree_cells]
+detailed_placement
+estimate_parasitics -placement
+note_timing "tree balanced, before repair"
+
+# Repairs keep the clk tree as built
+foreach inst $tree_cells {
+    set_dont_touch [get_cells [$inst getName]]
+}
 
 #------------------------------------------------------------------------------
 # Repair

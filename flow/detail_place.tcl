@@ -26,7 +26,7 @@ global_placement -incremental -density $place_density -random_seed $random_seed
 estimate_parasitics -placement
 repair_design -case_ports
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 improve_placement -random_seed $random_seed
 optimize_mirroring

@@ -33,6 +33,13 @@ proc failing_checks {} {
 }
 
 set failing [failing_checks]
+
+# The clk tree's spread on extracted wires, against the balance of the tree
+# stage (clock_tree.tcl, Balance on the routed database)
+source flow/clock_tree.tcl
+lassign [ct_spread [ct_sink_arrivals]] earliest latest
+note [format "clk sink arrivals on extracted wires                %.3f to %.3f ns" $earliest $latest]
+dict set failing clock [expr {$latest - $earliest > $ct_routed_skew ? 1 : 0}]
 dict for {kind count} $failing { note_value "failing $kind checks" $count }
 
 # Nothing to mend: the routed database passes on unchanged
@@ -63,12 +70,14 @@ foreach inst [$block getInsts] {
 }
 
 # Each kind of repair runs only where its checks fail, and timing repair
-# without margins, so that cells and wires that pass stay as they are.
+# without margins, so that cells and wires that pass stay as they are. The
+# clk tree is balanced first, since its changes move setup and hold.
 global_route -start_incremental
+if {[dict get $failing clock]} { ct_balance_routed }
 if {[dict get $failing limits]} { repair_limits -slew_margin $slew_margin -cap_margin $cap_margin }
 if {[dict get $failing setup]} { repair_timing -setup -setup_margin 0 }
 if {[dict get $failing hold]} { repair_timing -hold -hold_margin 0 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 
 # Wires of every net on a new, moved or resized cell are routed again

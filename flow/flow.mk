@@ -5,7 +5,7 @@
 PD_DIR     ?= $(or $(BUILD),build)/pd
 PD_NETLIST ?= $(or $(NETLIST),build/synth/hydraulic_engine.v)
 PD_SDC     ?= $(or $(SDC_FUNC),constraints/func.sdc)
-PD_ENV      = PD_DIR=$(PD_DIR) PD_NETLIST=$(PD_NETLIST) PD_SDC=$(PD_SDC) PD_THREADS=$(THREADS)
+PD_ENV      = PD_DIR=$(PD_DIR) PD_NETLIST=$(PD_NETLIST) PD_SDC=$(PD_SDC) PD_THREADS=$(THREADS) PD_HOOKS=$(PNR_HOOKS)
 PD_RUN      = $(PD_ENV) $(PNR) $(PNR_FLAGS)
 OPENROAD   ?= openroad
 KLAYOUT    ?= klayout
@@ -60,12 +60,12 @@ SCAN_SWAP_IN    := flow/scan_swap.tcl flow/settings.tcl $(PD_DIR)/2_pdn.odb
 GLOBAL_PLACE_IN := flow/global_place.tcl flow/settings.tcl $(PD_CONSTRAINTS) $(PD_DIR)/3_scan_swap.odb
 SCAN_STITCH_IN  := flow/scan_stitch.tcl flow/settings.tcl $(PD_DIR)/4_global_place.odb
 DETAIL_PLACE_IN := flow/detail_place.tcl flow/settings.tcl $(PD_CONSTRAINTS) $(PD_DIR)/5_scan_stitch.odb
-CLOSING_IN      := flow/closing_settings.tcl flow/settings.tcl flow/stage_tools.tcl flow/open_design.tcl \
+CLOSING_IN      := flow/closing_settings.tcl flow/settings.tcl flow/stage_tools.tcl flow/open_design.tcl $(PNR_HOOKS) \
                    $(PD_CONSTRAINTS) $(PD_VIEWS)
-CTS_IN          := flow/cts.tcl $(CLOSING_IN) $(PD_DIR)/6_detail_place.odb
+CTS_IN          := flow/cts.tcl flow/clock_tree.tcl $(CLOSING_IN) $(PD_DIR)/6_detail_place.odb
 GLOBAL_ROUTE_IN := flow/global_route.tcl $(CLOSING_IN) $(PD_DIR)/7_cts.odb
 DETAIL_ROUTE_IN := flow/detail_route.tcl $(CLOSING_IN) $(PD_DIR)/8_global_route.odb
-ECO_IN          := flow/eco.tcl $(CLOSING_IN) $(PD_DIR)/9_detail_route.odb
+ECO_IN          := flow/eco.tcl flow/clock_tree.tcl $(CLOSING_IN) $(PD_DIR)/9_detail_route.odb
 GDS_IN          := flow/merge_gds.py $(PD_VIEWS) $(PD_DIR)/final.def
 VIEWS_IN        := flow/views.tcl flow/timing_view.tcl $(CLOSING_IN) $(PD_DIR)/final.odb
 PICTURE_IN      := flow/picture.tcl $(PD_VIEWS) $(PD_DIR)/6_detail_place.def

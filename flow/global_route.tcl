@@ -19,7 +19,7 @@ open_summary global_route
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 assign_trunk_rule [clock_networks]
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/global_route_congestion.rpt

@@ -115,6 +115,11 @@ set max_signal_layer      met4
 set min_clock_layer       met3
 set max_clock_layer       met4
 set place_density         0.55
+# Cells whose poly contact layer (npc) breaks the kit's spacing rule npc.2
+# beside some neighbours: the tie cell, as the flow's notes say, and and2_0,
+# which the routed layout of run R07 showed beside o21ai_0 and buf_1. They get
+# one site of padding on each side at every legalisation.
+set padded_cells          {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set layer_adjustment {
     met1 0.30
     met2 0.30

@@ -3,6 +3,16 @@
 #==============================================================================
 
 #------------------------------------------------------------------------------
+# Hooks of the layout program
+#------------------------------------------------------------------------------
+# The make include of the layout program names a file of procedures for what
+# OpenROAD's commands don't cover; the stages fail without it.
+if {![info exists ::env(PD_HOOKS)] || ![file exists $::env(PD_HOOKS)]} {
+    error "layout hooks: PD_HOOKS names no file; the make include of the layout program sets it"
+}
+source $::env(PD_HOOKS)
+
+#------------------------------------------------------------------------------
 # Stage summary
 #------------------------------------------------------------------------------
 # Each line goes to the log and to reports/STAGE.txt
@@ -113,8 +123,8 @@ proc clock_networks {} {
     return $found
 }
 
-# Trunk nets get the double width and spacing rule on met3 and met4, leaf
-# nets the default rule on any signal layer.
+# Trunk nets get the double width and spacing rule and are held on met3 and
+# met4, leaf nets the default rule on any signal layer.
 proc assign_trunk_rule {networks} {
     set block [ord::get_db_block]
     set rule  [$block findNonDefaultRule $::clock_trunk_rule]
@@ -122,6 +132,7 @@ proc assign_trunk_rule {networks} {
         if {[$net getNonDefaultRule] eq "NULL"} { assign_ndr -ndr $::clock_trunk_rule -net [$net getName] }
         $net setSigType CLOCK
     }
+    keep_trunk_layers [lmap net [dict get $networks trunk] { $net getName }] $::clock_trunk_layers
     foreach net [dict get $networks leaf] {
         $net setNonDefaultRule NULL
         $net setSigType CLOCK

@@ -1,0 +1,613 @@
+#==============================================================================
+# clock_tree.tcl : the clk tree, built level by level from the sinks up
+#==============================================================================
+# The clk domain has few registers on the port's own net: ten clock gates
+# carry almost all of them, and several gates serve registers all over the
+# die. A tree behind each gate would have to cross the die after the gate, so
+# the gates are copied into the regions instead, and one tree serves them all:
+#
+#   clk port - head - roots - hubs - sectors - regions - groups - leaves - sinks
+#
+# A leaf buffer drives the registers of one gate, or the registers and SRAM
+# clock pins on the port's own net, inside a small span, so that the clock
+# pins see sharp edges. A group drives a few leaves of one gate nearby: a
+# copy of that gate, with its enable and test enable, or a buffer for the
+# ungated sinks. The region, sector, hub and root levels are inverters, four
+# in every path, and carry the clock over the die on the trunk layers: the
+# roots stand at the port and each drives a trunk east along band Q to the
+# hubs, which stand together at the middle of the core; the head, a buffer at
+# the port, drives the roots. Every other level is found by halving its items
+# along the longer side of their box until a group fits the level's count,
+# span and load, and its driver stands at the middle of its loads. Every path
+# from the port to a sink passes the same levels; a balance pass then slows
+# the early branches (see Balance below).
+#
+# The caller has the placed design open; ct_build_clk returns the new cells.
+
+#------------------------------------------------------------------------------
+# Levels: cell, count, span (um) and load (pF) of one driver's group
+#------------------------------------------------------------------------------
+set ct_leaf_cell     sky130_fd_sc_hd__clkbuf_16
+set ct_gate_cell     sky130_fd_sc_hd__sdlclkp_4
+set ct_trunk_cell    sky130_fd_sc_hd__inv_16
+# Inverter levels among the loads, below the hubs; the head inverts too when
+# their count leaves the clock inverted at the groups
+set ct_spread_levels [expr {[info exists ::env(CT_LEVELS)] ? $::env(CT_LEVELS) : {region sector}}]
+set ct_head_cell     [expr {[llength $ct_spread_levels] % 2 ? "sky130_fd_sc_hd__inv_16" : "sky130_fd_sc_hd__clkbuf_16"}]
+
+set ct_levels [dict create \
+    leaf   {count 32 span 120 load 0.070} \
+    group  {count  4 span 160 load 0.060} \
+    region {count 16 span 420 load 0.200} \
+    sector {count  8 span 900 load 0.260} \
+    hub    {count  4 span 2600 load 0.340} \
+    root   {count  8 span 2600 load 0.360}]
+
+# Wire capacitance (pF/um) that the estimate of a group's load assumes: the
+# mean of met3 and met4 at the trunk rule, a little over the default width's.
+set ct_wire_cap 0.00022
+
+#------------------------------------------------------------------------------
+# Pin capacitance, by cell and pin, from the slow Liberty
+#------------------------------------------------------------------------------
+proc ct_pin_cap {master pin} {
+    if {![info exists ::ct_cap_cache($master/$pin)]} {
+        set cap 0.002
+        set lib_pins [get_lib_pins -quiet */$master/$pin]
+        if {[llength $lib_pins]} {
+            set value [get_property [lindex $lib_pins 0] capacitance]
+            if {$value ne ""} { set cap [expr {$value}] }
+        }
+        set ::ct_cap_cache($master/$pin) $cap
+    }
+    return $::ct_cap_cache($master/$pin)
+}
+
+#------------------------------------------------------------------------------
+# Halving
+#------------------------------------------------------------------------------
+# An item is a list {key x y cap} in microns and pF. A group's load is its
+# pins and an estimate of its wire: the half perimeter of its box and the
+# spread of its pins inside it.
+proc ct_box {items} {
+    set x0 1e9; set y0 1e9; set x1 -1e9; set y1 -1e9
+    foreach item $items {
+        lassign $item - x y
+        if {$x < $x0} { set x0 $x }
+        if {$x > $x1} { set x1 $x }
+        if {$y < $y0} { set y0 $y }
+        if {$y > $y1} { set y1 $y }
+    }
+    list $x0 $y0 $x1 $y1
+}
+
+proc ct_load {items {anchor {}}} {
+    if {[llength $anchor]} { lappend items [list {} {*}$anchor 0.0] }
+    lassign [ct_box $items] x0 y0 x1 y1
+    set w [expr {$x1 - $x0}]
+    set h [expr {$y1 - $y0}]
+    set pins 0.0
+    foreach item $items { set pins [expr {$pins + [lindex $item 3]}] }
+    set wire [expr {0.5 * ($w + $h) + 0.6 * sqrt([llength $items] * $w * $h)}]
+    expr {$pins + $::ct_wire_cap * $wire}
+}
+
+proc ct_halve {items count span load {anchor {}}} {
+    lassign [ct_box $items] x0 y0 x1 y1
+    set w [expr {$x1 - $x0}]
+    set h [expr {$y1 - $y0}]
+    if {[llength $items] <= 1 || ([llength $items] <= $count && $w <= $span && $h <= $span
+                                  && [ct_load $items $anchor] <= $load)} {
+        return [list $items]
+    }
+    set axis [expr {$w >= $h ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [ct_halve [lrange $sorted 0 [expr {$half - 1}]] $count $span $load $anchor] \
+           [ct_halve [lrange $sorted $half end] $count $span $load $anchor]
+}
+
+proc ct_groups {items level {anchor {}}} {
+    set spec [dict get $::ct_levels $level]
+    ct_halve $items [dict get $spec count] [dict get $spec span] [dict get $spec load] $anchor
+}
+
+proc ct_centre {items} {
+    set sx 0.0; set sy 0.0
+    foreach item $items { set sx [expr {$sx + [lindex $item 1]}]; set sy [expr {$sy + [lindex $item 2]}] }
+    list [expr {$sx / [llength $items]}] [expr {$sy / [llength $items]}]
+}
+
+#------------------------------------------------------------------------------
+# Cells and nets
+#------------------------------------------------------------------------------
+# A new cell stands at a point clear of the macros and their halos; the
+# legaliser then finds it a site nearby.
+proc ct_clear_point {x y} {
+    foreach box $::ct_macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [list [expr {$x0 - 2}] $y] [list [expr {$x1 + 2}] $y] \
+                            [list $x [expr {$y0 - 2}]] [list $x [expr {$y1 + 2}]]]
+            set best {}
+            set best_d 1e9
+            foreach move $moves {
+                lassign $move mx my
+                if {$mx < $::ct_core_x0 || $mx > $::ct_core_x1 || $my < $::ct_core_y0 || $my > $::ct_core_y1} continue
+                set d [expr {abs($mx - $x) + abs($my - $y)}]
+                if {$d < $best_d} { set best_d $d; set best $move }
+            }
+            if {[llength $best]} { return [ct_clear_point {*}$best] }
+        }
+    }
+    list $x $y
+}
+
+proc ct_place {inst x y} {
+    lassign [ct_clear_point $x $y] x y
+    set dbu [$::ct_block getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc ct_new_cell {master_name name x y} {
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $::ct_block $master $name]
+    ct_place $inst $x $y
+    lappend ::ct_new_cells $inst
+    return $inst
+}
+
+proc ct_new_net {name} {
+    set net [odb::dbNet_create $::ct_block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc ct_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    error "clock tree: [$inst getName] has no output"
+}
+
+proc ct_input {inst} {
+    set master [[$inst getMaster] getName]
+    if {[is_clock_gate $master]} { return [$inst findITerm CLK] }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+    error "clock tree: [$inst getName] has no input"
+}
+
+proc ct_point {iterm} {
+    set dbu [$::ct_block getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+# An item for the input pin of a cell of the tree
+proc ct_cell_item {inst} {
+    set iterm [ct_input $inst]
+    lassign [ct_point $iterm] x y
+    list $inst $x $y [ct_pin_cap [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
+}
+
+# Drivers of one level: a cell for each group at the middle of its loads,
+# whose output net takes the loads' inputs
+proc ct_level {groups master_name prefix {anchor {}}} {
+    set drivers {}
+    set index 0
+    foreach group $groups {
+        lassign [expr {[llength $anchor] ? $anchor : [ct_centre $group]}] x y
+        set inst [ct_new_cell $master_name ${prefix}_$index $x $y]
+        set net  [ct_new_net ${prefix}_${index}_net]
+        [ct_output $inst] connect $net
+        foreach item $group {
+            set load [lindex $item 0]
+            set iterm [expr {[string match "*dbITerm*" $load] ? $load : [ct_input $load]}]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend drivers $inst
+        incr index
+    }
+    return $drivers
+}
+
+#------------------------------------------------------------------------------
+# The clk tree
+#------------------------------------------------------------------------------
+# The database, the core's bounds and the macros' boxes, which placing
+# a cell of the tree needs
+proc ct_init {} {
+    set ::ct_block [ord::get_db_block]
+    set ::ct_new_cells {}
+    set dbu [$::ct_block getDbUnitsPerMicron]
+    set core [$::ct_block getCoreArea]
+    set ::ct_core_x0 [expr {[$core xMin] / double($dbu) + 2}]
+    set ::ct_core_y0 [expr {[$core yMin] / double($dbu) + 2}]
+    set ::ct_core_x1 [expr {[$core xMax] / double($dbu) - 2}]
+    set ::ct_core_y1 [expr {[$core yMax] / double($dbu) - 2}]
+    set ::ct_macro_boxes {}
+    foreach inst [$::ct_block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend ::ct_macro_boxes [list [expr {[$box xMin] / double($dbu) - 1}] [expr {[$box yMin] / double($dbu) - 1}] \
+                                           [expr {[$box xMax] / double($dbu) + 1}] [expr {[$box yMax] / double($dbu) + 1}]]
+        }
+    }
+}
+
+proc ct_build_clk {port_name} {
+    ct_init
+
+    set bterm [$::ct_block findBTerm $port_name]
+    set port_net [$bterm getNet]
+
+    # Sinks of the port's net and of each clock gate on it, by group
+    set groups [dict create]
+    set gates {}
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_clock_gate $master]} {
+            if {[[$iterm getMTerm] getName] ne "CLK"} { error "clock tree: $port_name reaches [$inst getName] off its CLK pin" }
+            lappend gates $inst
+            foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {![$sink isInputSignal]} continue
+                set sink_master [[[$sink getInst] getMaster] getName]
+                if {[is_clock_gate $sink_master] || [is_clock_repeater $sink_master]} {
+                    error "clock tree: [$inst getName] drives [[$sink getInst] getName], a cell of a tree"
+                }
+                lassign [ct_point $sink] x y
+                dict lappend groups [$inst getName] [list $sink $x $y [ct_pin_cap $sink_master [[$sink getMTerm] getName]]]
+            }
+        } elseif {[is_clock_repeater $master]} {
+            error "clock tree: $port_name already drives [$inst getName], a repeater"
+        } else {
+            lassign [ct_point $iterm] x y
+            dict lappend groups "" [list $iterm $x $y [ct_pin_cap $master [[$iterm getMTerm] getName]]]
+        }
+    }
+
+    # Leaves and groups, gate by gate. Leaf buffers drive the sinks; a group
+    # drives a few leaves of one gate: the gate itself on its own net, copies
+    # of it with the same enable and test enable, or, for the ungated sinks,
+    # a buffer.
+    set group_drivers {}
+    set group_index 0
+    foreach key [dict keys $groups] {
+        set leaves [ct_level [ct_groups [dict get $groups $key] leaf] $::ct_leaf_cell clk_leaf_g$group_index]
+        incr group_index
+        set clusters [ct_groups [lmap leaf $leaves { ct_cell_item $leaf }] group]
+        if {$key eq ""} {
+            lappend group_drivers {*}[ct_level $clusters $::ct_leaf_cell clk_group]
+            continue
+        }
+        set gate [$::ct_block findInst $key]
+        set gclk_net [[$gate findITerm GCLK] getNet]
+        set enable_net [[$gate findITerm GATE] getNet]
+        set test_net   [[$gate findITerm SCE] getNet]
+        set master_name $::ct_gate_cell
+        $gate swapMaster [[ord::get_db] findMaster $master_name]
+        set index 0
+        foreach cluster $clusters {
+            lassign [ct_centre $cluster] x y
+            if {$index == 0} {
+                set inst $gate
+                ct_place $inst $x $y
+                lappend ::ct_new_cells $gate
+                set net $gclk_net
+            } else {
+                set inst [ct_new_cell $master_name "${key}_copy_$index" $x $y]
+                set net  [ct_new_net "${key}_copy_${index}_gclk"]
+                [$inst findITerm GCLK] connect $net
+                [$inst findITerm GATE] connect $enable_net
+                [$inst findITerm SCE]  connect $test_net
+            }
+            foreach item $cluster {
+                set iterm [ct_input [lindex $item 0]]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend group_drivers $inst
+            incr index
+        }
+    }
+
+    # Region and sector levels stand among their loads. The hub level stands
+    # together at the middle of the core, in band Q, where the root's trunk
+    # from the port ends; each hub drives a spine to its sectors.
+    set items [lmap inst $group_drivers { ct_cell_item $inst }]
+    foreach {level} $::ct_spread_levels {
+        set drivers [ct_level [ct_groups $items $level] $::ct_trunk_cell clk_$level]
+        set items [lmap inst $drivers { ct_cell_item $inst }]
+    }
+    lassign [ct_point_of_bterm $bterm] x y
+    set hub_point [list [expr {($::ct_core_x0 + $::ct_core_x1) / 2}] $y]
+    set drivers [ct_level [ct_groups $items hub $hub_point] $::ct_trunk_cell clk_hub $hub_point]
+    set items [lmap inst $drivers { ct_cell_item $inst }]
+
+    # The roots stand at the port, and each drives a trunk to the hub point;
+    # the head, a buffer at the port too, drives the roots and keeps the
+    # port's load to one pin
+    set port_point [list $x $y]
+    set roots [ct_level [ct_groups $items root $port_point] $::ct_trunk_cell clk_root $port_point]
+    set items [lmap inst $roots { ct_cell_item $inst }]
+    set head [ct_level [list $items] $::ct_head_cell clk_head $port_point]
+    [ct_input $head] connect $port_net
+    # The gates' clock pins left the port's net as their groups were built
+    foreach gate $gates {
+        if {[[$gate findITerm CLK] getNet] eq $port_net} { error "clock tree: [$gate getName] left on the port's net" }
+    }
+    return $::ct_new_cells
+}
+
+proc ct_point_of_bterm {bterm} {
+    set dbu [$::ct_block getDbUnitsPerMicron]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    # a little inside the core
+    list [expr {max($x, $::ct_core_x0 + 5)}] [expr {min(max($y, $::ct_core_y0), $::ct_core_y1)}]
+}
+
+#------------------------------------------------------------------------------
+# Balance
+#------------------------------------------------------------------------------
+# Branches with light loads run early. Level by level from the top, each cell
+# that drives its level's outputs earlier than the latest is made smaller, as
+# far as that brings it nearer the latest without passing it and keeps its
+# output edge within the level's slew. Timing is read on placement wires at
+# the slow corner, for the rising edge of the clock.
+set ct_sizes [dict create \
+    inv     {sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_6
+             sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_1} \
+    clkbuf  {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+             sky130_fd_sc_hd__clkbuf_1} \
+    sdlclkp {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}]
+set ct_balance_slew [dict create hub 0.40 sector 0.35 region 0.30 group 0.30 leaf 0.17]
+set ct_balance_tolerance 0.02
+# A branch still early by more than ct_delay_lag above the leaves gets a delay
+# cell in front of its driver, the slowest of these that does not pass the
+# latest.
+set ct_delay_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+                    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+set ct_delay_slew 0.40
+set ct_delay_lag   0.12
+
+# Latest arrival of the clock's rising edge at a pin, at the slow corner
+proc ct_arrival {pin_name} {
+    with_output_to_variable text { report_arrival -scene $::slow_corner -digits 4 [get_pins $pin_name] }
+    set late -1
+    foreach line [split $text \n] {
+        if {![regexp {^\(\S+ \^\)} $line]} continue
+        foreach {- value} [regexp -all -inline {[rf] \S+:(\S+)} $line] {
+            if {[string is double -strict $value] && $value > $late} { set late $value }
+        }
+    }
+    return $late
+}
+
+proc ct_output_pin {inst} {
+    return "[$inst getName]/[[[ct_output $inst] getMTerm] getName]"
+}
+
+proc ct_level_of {inst} {
+    set name [$inst getName]
+    if {[regexp {^clk_(hub|sector|region|group|leaf)_} $name -> level]} { return $level }
+    if {[is_clock_gate [[$inst getMaster] getName]]} { return group }
+    return ""
+}
+
+proc ct_balance {cells} {
+    set by_level [dict create]
+    foreach inst $cells {
+        set level [ct_level_of $inst]
+        if {$level ne ""} { dict lappend by_level $level $inst }
+    }
+    foreach level {hub sector region group leaf} {
+        if {![dict exists $by_level $level]} continue
+        set insts [dict get $by_level $level]
+        set arrivals [dict create]
+        set latest -1
+        foreach inst $insts {
+            set arrival [ct_arrival [ct_output_pin $inst]]
+            dict set arrivals $inst $arrival
+            if {$arrival > $latest} { set latest $arrival }
+        }
+        set slew_limit [dict get $::ct_balance_slew $level]
+        set changed 0
+        set delayed 0
+        set lagging {}
+        foreach inst $insts {
+            set arrival [dict get $arrivals $inst]
+            if {$arrival >= $latest - $::ct_balance_tolerance} continue
+            set master [[$inst getMaster] getName]
+            regexp {__([a-z]+)_[0-9]+$} $master -> family
+            set sizes [dict get $::ct_sizes $family]
+            set best $master
+            set best_arrival $arrival
+            foreach size [lrange $sizes [expr {[lsearch $sizes $master] + 1}] end] {
+                replace_cell [$inst getName] $size
+                set trial [ct_arrival [ct_output_pin $inst]]
+                set slew [get_property [get_pins [ct_output_pin $inst]] slew_max]
+                if {$trial > $latest + $::ct_balance_tolerance || $slew > $slew_limit} break
+                set best $size
+                set best_arrival $trial
+            }
+            if {[[$inst getMaster] getName] ne $best} { replace_cell [$inst getName] $best }
+            if {$best ne $master} { incr changed }
+            if {$level ne "leaf" && $best_arrival < $latest - $::ct_delay_lag} {
+                lappend lagging $inst
+            }
+        }
+        # Delay cells for the branches still early, then each tuned on
+        # estimated wires, or taken out where even the fastest overshoots
+        set inserted [lmap inst $lagging { ct_insert_delay $inst }]
+        estimate_parasitics -placement
+        foreach inst $lagging cell $inserted {
+            incr delayed [ct_tune_delay $inst $cell $latest]
+        }
+        estimate_parasitics -placement
+        note [format "  balance %-7s %4d cells, %4d made smaller, %4d delayed, latest %.3f ns" $level [llength $insts] $changed $delayed $latest]
+    }
+}
+
+# A delay cell in front of a cell's input, the fastest of the list
+proc ct_insert_delay {inst} {
+    set input [ct_input $inst]
+    set net [$input getNet]
+    set name "[$inst getName]_delay"
+    lassign [ct_point $input] x y
+    set cell [ct_new_cell [lindex $::ct_delay_cells 0] $name $x $y]
+    set delayed_net [ct_new_net ${name}_net]
+    $input disconnect
+    $input connect $delayed_net
+    [ct_input $cell] connect $net
+    [ct_output $cell] connect $delayed_net
+    return $cell
+}
+
+# The slowest delay cell that does not pass the latest; 1 if one stays,
+# else the cell goes again and 0
+proc ct_tune_delay {inst cell latest} {
+    set name [$cell getName]
+    set kept ""
+    foreach master $::ct_delay_cells {
+        replace_cell $name $master
+        set trial [ct_arrival [ct_output_pin $inst]]
+        set slew [get_property [get_pins [ct_output_pin $cell]] slew_max]
+        if {$trial > $latest + $::ct_balance_tolerance || $slew > $::ct_delay_slew} break
+        set kept $master
+    }
+    if {$kept ne ""} {
+        replace_cell $name $kept
+        return 1
+    }
+    ct_remove_delay $inst $cell
+    return 0
+}
+
+#------------------------------------------------------------------------------
+# Balance on the routed database
+#------------------------------------------------------------------------------
+# On extracted wires the arrivals spread wider than on placement wires. The
+# ECO stage calls ct_balance_routed: leaves behind the latest sinks are made
+# larger, and leaves whose sinks the clock reaches more than ct_routed_skew
+# before the latest get a delay cell in front, the slowest that keeps their
+# sinks within the latest. It returns the cells it added or changed.
+set ct_routed_skew 0.50
+set ct_leaf_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+                   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# Late arrival at each clk sink, and the leaf that drives it
+proc ct_sink_arrivals {} {
+    set found [dict create]
+    foreach name [dict get [clock_networks] sinks] {
+        set pin [get_pins $name]
+        if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+        dict set found $name [list [ct_arrival $name] [get_name [get_cells -of_objects $driver]]]
+    }
+    return $found
+}
+
+proc ct_spread {arrivals} {
+    set values [lmap item [dict values $arrivals] { lindex $item 0 }]
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# Earliest and latest arrival at the sinks of one leaf
+proc ct_leaf_window {leaf arrivals} {
+    set values {}
+    dict for {name item} $arrivals {
+        if {[lindex $item 1] eq $leaf} { lappend values [ct_arrival $name] }
+    }
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+proc ct_balance_routed {} {
+    ct_init
+    set changed {}
+    set arrivals [ct_sink_arrivals]
+    lassign [ct_spread $arrivals] earliest latest
+    note [format "  routed clk arrivals %.3f to %.3f ns" $earliest $latest]
+
+    # Leaves behind the latest sinks, one size larger while that helps
+    set late_leaves [lsort -unique [lmap {name item} $arrivals {
+        expr {[lindex $item 0] > $latest - 0.03 ? [lindex $item 1] : [continue]}
+    }]]
+    foreach leaf $late_leaves {
+        set inst [$::ct_block findInst $leaf]
+        set master [[$inst getMaster] getName]
+        set index [lsearch $::ct_leaf_sizes $master]
+        if {$index < 0 || $index == [llength $::ct_leaf_sizes] - 1} continue
+        unset_dont_touch [get_cells $leaf]
+        lassign [ct_leaf_window $leaf $arrivals] - before
+        replace_cell $leaf [lindex $::ct_leaf_sizes [expr {$index + 1}]]
+        lassign [ct_leaf_window $leaf $arrivals] - after
+        if {$after < $before} {
+            lappend changed $inst
+        } else {
+            replace_cell $leaf $master
+        }
+        set_dont_touch [get_cells $leaf]
+    }
+    set latest [tcl::mathfunc::max {*}[lmap {name item} $arrivals { ct_arrival $name }]]
+
+    # Early leaves get a delay cell in front
+    set floor [expr {$latest - $::ct_routed_skew}]
+    set early_leaves [lsort -unique [lmap {name item} $arrivals {
+        expr {[ct_arrival $name] < $floor ? [lindex $item 1] : [continue]}
+    }]]
+    set delayed 0
+    foreach leaf $early_leaves {
+        set inst [$::ct_block findInst $leaf]
+        unset_dont_touch [get_cells $leaf]
+        set cell [ct_insert_delay $inst]
+        set name [$cell getName]
+        set kept ""
+        foreach master $::ct_delay_cells {
+            replace_cell $name $master
+            lassign [ct_leaf_window $leaf $arrivals] low high
+            if {$high > $latest || [get_property [get_pins [ct_output_pin $cell]] slew_max] > $::ct_delay_slew} break
+            set kept $master
+            if {$low >= $floor} break
+        }
+        if {$kept ne ""} {
+            replace_cell $name $kept
+            set_dont_touch [get_cells $name]
+            lappend changed $cell
+            incr delayed
+        } else {
+            ct_remove_delay $inst $cell
+        }
+        set_dont_touch [get_cells $leaf]
+    }
+    set arrivals [ct_sink_arrivals]
+    lassign [ct_spread $arrivals] earliest latest
+    note [format "  routed balance: %d leaves made larger, %d delayed; arrivals %.3f to %.3f ns before routing again" \
+        [expr {[llength $changed] - $delayed}] $delayed $earliest $latest]
+    return $changed
+}
+
+proc ct_remove_delay {inst cell} {
+    set input [ct_input $inst]
+    set net [[ct_input $cell] getNet]
+    set delayed_net [$input getNet]
+    $input disconnect
+    [ct_input $cell] disconnect
+    [ct_output $cell] disconnect
+    $input connect $net
+    set ::ct_new_cells [lsearch -all -inline -not -exact $::ct_new_cells $cell]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $delayed_net
+}
