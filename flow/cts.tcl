@@ -13,10 +13,12 @@ open_summary cts
 #------------------------------------------------------------------------------
 # Port buffers
 #------------------------------------------------------------------------------
-# Every switching input gets a buffer of its own at the pin, which placement
-# repair leaves out where a port has few loads. Clock inputs get theirs from
-# the tree.
-buffer_ports -inputs
+# Every switching input and output gets a buffer of its own at the pin,
+# which placement repair leaves out where a port has few loads, so that no
+# port meets logic directly. Clock inputs get theirs from the tree. On the
+# layout of run R08, built without -outputs, eleven output ports were driven
+# straight from their registers, whose outputs also feed logic.
+buffer_ports -inputs -outputs
 
 #------------------------------------------------------------------------------
 # Clock trees

@@ -77,6 +77,15 @@ if {[dict get $failing clock]} { ct_balance_routed }
 if {[dict get $failing limits]} { repair_limits -slew_margin $slew_margin -cap_margin $cap_margin }
 if {[dict get $failing setup]} { repair_timing -setup -setup_margin 0 }
 if {[dict get $failing hold]} { repair_timing -hold -hold_margin 0 }
+
+# A resized cell may need to move: it is freed for the legaliser
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 
