@@ -191,9 +191,9 @@ propagated, with the port delays taken from the tree's mean arrival.
 The clock networks are traced from each clock port through buffers,
 inverters and the clock pins of clock gates. A net that reaches a register or
 SRAM clock pin is a leaf net. Every other clock net lies above the leaf
-buffers and is a trunk net. Every flip-flop clock pin and every SRAM clock
-pin (clk0 and clk1 of the seven macros, fourteen in all) must be reached from
-a clock port.
+buffers and is a trunk net. An antenna diode on a clock net is protection
+and no sink. Every flip-flop clock pin and every SRAM clock pin (clk0 and
+clk1 of the seven macros, fourteen in all) must be reached from a clock port.
 
 Parasitics are read from a SPEF where one is named, extracted from the wires
 with the kit's maximum rules where every clock net is routed, and otherwise
@@ -238,28 +238,34 @@ fails with every trunk net listed as not routed.
 Results
 -------
 
-The results on the clock tree stage's DEF (build/pd/7_cts.def, tree built,
-not routed, parasitics estimated from placement) are given below. The run
-took 2 s.
+The results on the routed layout of run R08 (build/pd/final.def, parasitics
+extracted from the wires with the maximum rules) are given below. The run
+took 10 s.
 
 ==================== ============== ============== =====================================
 Item                 Figure         Limit          Result
 ==================== ============== ============== =====================================
 Clock sinks          12,842 pins    all reached    PASS, 12,828 flip-flops and 14 SRAM
                                                    clock pins
-Insertion delay clk  4.532 ns       3.5 ns         FAIL, latest at an SRAM clk1 pin
-                                                   (u_density_even)
-Skew clk             0.282 ns       0.6 ns         PASS, 4.250 to 4.532 ns
-Insertion delay pclk 0.912 ns       3.5 ns         PASS
-Skew pclk            0.006 ns       0.6 ns         PASS
-Trunk rule assigned  0 of 206 nets  0 nets         PASS
-                     without it
-Trunk wiring         206 of 206     0 nets         FAIL, not routed yet
-                     nets unrouted
+Insertion delay clk  3.317 ns       3.5 ns         PASS, latest at
+                                                   u_pressure_file.pressure[1][20]
+Skew clk             0.550 ns       0.6 ns         PASS, 2.767 to 3.317 ns
+Insertion delay pclk 0.782 ns       3.5 ns         PASS
+Skew pclk            0.013 ns       0.6 ns         PASS
+Trunk rule assigned  0 of 1,109     0 nets         PASS
+                     nets without
+                     it
+Trunk wiring         32 of 1,109    0 nets         FAIL, up to 3.7 um off met3 and met4
+                     nets off the                  and up to 11.7 um at the default
+                     rule                          width a net, each beside a pin and
+                                                   beyond the 1.5 um of pin access
 ==================== ============== ============== =====================================
 
-The insertion delay of clk misses the specification's target by 1.03 ns on
-this tree. The trunk wiring waits for the routed layout.
+On the routed layout of run R07, with the tree builder's tree, the same check
+read 5.899 ns of insertion delay and 150 of 227 trunk nets off the rule. On
+the layout of run R08 before this check left antenna diodes out of the sinks,
+it took a diode on a clock net as the earliest sink and read 1.396 ns of
+skew.
 
 Failing inputs
 --------------
@@ -280,15 +286,6 @@ narrowed_wire   The trunk net with the most met3 and met4 wiring   FAIL on the r
                 the rule loses it.                                 FAIL on the rule, naming that net
 =============== ================================================== ==========================================
 
-On the clock tree stage's DEF both cases failed as listed, and the script
-passed (10 s).
-
-The wiring part of the check was tried on a scratch layout, since no routed
-database exists yet. A tree was built on the placed database, every net but
-the clock nets was removed, and the clock nets were routed with the trunk
-rule on the trunk nets. The check read that DEF with parasitics extracted
-from the wires (1 s). Of its 157 trunk nets, 61 passed and 96 were reported
-with wiring on met1 and met2 beyond pin access, from 1.4 um to 537 um a net.
-In the narrowed_wire case the net clknet_2_0__f_clk, which passed as built,
-was reported with 816 um below the rule's width, and the count rose to 97.
-Both bad inputs failed as listed, and the script passed (11 s).
+On the routed layout of run R08 both cases failed as listed, and the script
+passed (50 s). In the narrowed_wire case the trunk wiring count rose from 32
+to 33 nets, and the slower net pushed the skew of clk to 0.607 ns.

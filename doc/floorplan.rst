@@ -5,7 +5,7 @@ Hydraulic model engine: floorplan
 .. sectnum::
 
 The hydraulic model engine is placed flat on sky130 (sky130_fd_sc_hd) in a
-die of 1,670 x 2,505 um, a 3:2 rectangle with its long sides west and east.
+die of 1,676 x 2,514 um, a 3:2 rectangle with its long sides west and east.
 The seven SRAM macros and their halos take 45% of the core. The four property memories stand in
 two rows across the north, the two area memories in a column at the west edge
 of the south half, and the cam memory at the south edge. The logic fills the
@@ -20,47 +20,62 @@ Outline
 Derivation
 ----------
 
-The outline follows from the cell area of the synthesized netlist at a
-starting utilization of 45% of the area that the macros, their halos and the
-keep-outs leave free (the specification, section Floorplan). The cell area is
-taken with every flip-flop at the size of its scan twin, since the scan swap
-follows the floorplan, and without taps. The synthesis of the full RTL used
-here gave 87,212 cells and 14,335 registers, and the floorplan stage measured
-974,714 um² on it. At 45% this needs 2,166,031 um² of free rows.
+The outline follows from the cell area of the frozen netlist (the RTL of
+commit e17fe24, the specification, section RTL freeze) at a starting
+utilization of 45% of the area that the macros, their halos and the
+keep-outs leave free (the specification, section Floorplan). The cell area
+is taken with every flip-flop at the size of its scan twin, since the scan
+swap follows the floorplan, and without taps. The floorplan stage measures
+905,107 um² of cells on the synthesized netlist of 83,276 cells, so 45%
+needs 2,011,349 um² of free rows.
 
-The first outline of the plan, 1,460 x 2,190 um, leaves 1,207,285 um² of rows
-around the macros, so the netlist would fill it to 80.7%. The die was
-therefore grown at 3:2 until the free rows reached the needed area, with the
-memory arrangement, bands, channels and margins held. The property block sets
-a width of 1,460 um (two macros of 683.1 um, a 60 um channel and the two edge
-margins), which is less than the 1,670 um that the area gives, so the outline
-is set by area alone. The 210 um left beside the property block are a logic
-column east of the odd memories, and every channel keeps its width.
+The memory arrangement, bands, channels, lanes and margins of the routing
+revision below are held, and the die is grown at 3:2 until the free rows
+reach that area. The property block sets a width of 1,550 um (two macros of
+683.1 um, the 150 um central channel and the two edge margins), less than
+the area gives, so the outline is set by area alone.
 
-The area budget below is the floorplan stage's own account on that netlist.
+=========================== ================= ================ =============
+Outline (um)                Free rows (um²)   Utilization      Verdict
+=========================== ================= ================ =============
+1,670.00 x 2,505.00         1,980,597         45.7%            too small
+1,672.00 x 2,508.00         1,989,512         45.5%            too small
+1,674.00 x 2,511.00         2,004,172         45.2%            too small
+1,676.00 x 2,514.00         2,013,363         45.0%            the outline
+1,680.00 x 2,520.00         2,032,680         44.5%            larger
+=========================== ================= ================ =============
+
+The outline is **1,676.00 x 2,514.00 um**, die_area_um2 = 4,213,464. The
+area budget below is the floorplan stage's own account at that outline, with
+every keep-out by area.
 
 =========================================== ============== ============
 Item                                         Area (um²)     Share of die
 =========================================== ============== ============
-Die, 1,670.00 x 2,505.00 um                  4,183,350      100.0%
-Margins outside the core                     106,675        2.5%
-SRAMs with 10 um halos, within the core      1,836,619      43.9%
-Keep-outs, less the halos they overlap       58,851         1.4%
-Rows lost at macro and keep-out edges        13,949         0.3%
-Free rows                                    2,167,256      51.8%
-Cells, scan flip-flops included              974,714        23.3%
+Die, 1,676.00 x 2,514.00 um                  4,213,464      100.0%
+Margins outside the core                     104,023        2.5%
+SRAMs with 10 um halos, within the core      1,836,619      43.6%
+Keep-out, u_bulk_even to u_bulk_odd          51,898         1.2%
+Keep-out, u_density_even to u_density_odd    51,898         1.2%
+Keep-out, u_area_1 to u_cam                  30,029         0.7%
+Keep-out, south corridor                     62,365         1.5%
+Keep-out, band P corridor                    45,486         1.1%
+Rows lost at macro and keep-out edges        17,780         0.4%
+Free rows                                    2,013,363      47.8%
+Cells, scan flip-flops included              905,107        21.5%
 =========================================== ============== ============
 
-The cells fill 45.0% of the free rows. A die 2 um narrower would pass 45%,
-so 1,670 x 2,505 um is the smallest 3:2 outline on the target. The outline is
-derived again in the same way whenever synthesis moves the cell area, and is
-frozen with the RTL.
+The keep-outs are given net of the halos they overlap; their gross areas
+are listed under Keep-outs. The cells fill 45.0% of the free rows, and the
+next smaller 3:2 outline fills 45.2%, so 1,676 x 2,514 um is the smallest
+3:2 outline on the target. The outline is frozen with the RTL.
 
 Core and rows
 -------------
 
-The core is inset 20.24 um from the west edge, 13.54 um from the east edge,
-5.44 um from the south edge and 8.04 um from the north edge. The west and
+The core runs from (20.24, 5.44) to (1,662.44, 2,507.84) um: it is inset
+20.24 um from the west edge, 13.56 um from the east edge, 5.44 um from the
+south edge and 6.16 um from the north edge. The west and
 east margins hold no rows. They carry the port-0 write bus (din0, wmask0),
 which all seven memories share, so the memories beside them sit flush with
 the core edge, and no row piece narrower than the 14 um tap pitch is left
@@ -81,18 +96,18 @@ direction. Each top edge stands 0.8 um above a multiple of 6.9 um, the offset
 at which a column of sky130 SRAMs routed clean where others overflowed the
 port-1 pin row.
 
-The positions below are those of the lower-left corners of the outlines.
+The outlines below are those of the floorplan stage at the frozen outline.
 
 =============== ====================================== ====== ===================== =====================
 Instance        Macro                                  Orient x (um)                y (um)
 =============== ====================================== ====== ===================== =====================
-u_bulk_even     sky130_sram_2kbyte_1rw1r_32x512_8      FN     20.24 to 703.34       2,006.16 to 2,422.70
-u_bulk_odd      sky130_sram_2kbyte_1rw1r_32x512_8      N      763.34 to 1,446.44    2,006.16 to 2,422.70
-u_density_even  sky130_sram_2kbyte_1rw1r_32x512_8      FN     20.24 to 703.34       1,495.56 to 1,912.10
-u_density_odd   sky130_sram_2kbyte_1rw1r_32x512_8      N      763.34 to 1,446.44    1,495.56 to 1,912.10
-u_area_0        sky130_sram_1kbyte_1rw1r_32x256_8      FN     20.24 to 500.02       514.10 to 911.60
-u_area_1        sky130_sram_1kbyte_1rw1r_32x256_8      FN     20.24 to 500.02       44.90 to 442.40
-u_cam           sky130_sram_1kbyte_1rw1r_32x256_8      FN     600.00 to 1,079.78    44.90 to 442.40
+u_bulk_even     sky130_sram_2kbyte_1rw1r_32x512_8      FN     20.24 to 703.34       2,019.96 to 2,436.50
+u_bulk_odd      sky130_sram_2kbyte_1rw1r_32x512_8      N      853.34 to 1,536.44    2,019.96 to 2,436.50
+u_density_even  sky130_sram_2kbyte_1rw1r_32x512_8      FN     20.24 to 703.34       1,481.76 to 1,898.30
+u_density_odd   sky130_sram_2kbyte_1rw1r_32x512_8      N      853.34 to 1,536.44    1,481.76 to 1,898.30
+u_area_0        sky130_sram_1kbyte_1rw1r_32x256_8      FN     20.24 to 500.02       555.50 to 953.00
+u_area_1        sky130_sram_1kbyte_1rw1r_32x256_8      FN     20.24 to 500.02       86.30 to 483.80
+u_cam           sky130_sram_1kbyte_1rw1r_32x256_8      FN     600.00 to 1,079.78    86.30 to 483.80
 =============== ====================================== ====== ===================== =====================
 
 Reasons
@@ -101,12 +116,12 @@ Reasons
 The arrangement follows the data flow of the property unit and the pipes.
 
 - Bulk modulus reads both ports of u_bulk_even and u_bulk_odd each cycle.
-  Port 1 drives its data north, so band N, 74.3 um deep at the north edge,
+  Port 1 drives its data north, so band N, 71.3 um deep at the north edge,
   holds the port-1 capture registers, products and address drivers. Each
   dout1 wire then runs a few tens of microns instead of the 625 to 1,010 um
   that a routing-only north channel would need, against the macro's 27.6 fF
   output limit.
-- Band P, 94.1 um between the two rows, holds the port-0 capture of the bulk
+- Band P, 121.7 um between the two rows, holds the port-0 capture of the bulk
   memories and the port-1 capture of the density memories, and sums K there,
   so that only the sums cross to the south.
 - The density memories' port 0 faces the open logic south of the second row,
@@ -114,7 +129,7 @@ The arrangement follows the data flow of the property unit and the pipes.
 - The area memories stand in a column at the west edge, with a band of
   71.7 um between them for the port-1 capture of u_area_1 and the port-0
   capture of u_area_0. The pipes lie east of them.
-- u_cam stands at the south edge from x = 600 um, 39.5 um above the core
+- u_cam stands at the south edge from x = 600 um, 80.9 um above the core
   edge, level with u_area_1, with a 100 um channel between the two. The
   floorplan stage stops on any overlap of two macros with their halos. The
   pump unit lies above u_cam.
@@ -139,16 +154,20 @@ Spans of pins more than 20 um apart get strips of their own. The keep-outs
 are hard placement blockages, and the rows under them are removed, so that
 neither cells nor taps stand there.
 
-The keep-outs are listed below with their areas, gross and net of the halos
-they overlap.
+The keep-outs are listed below with their areas at the frozen outline, gross
+and net of the halos they overlap. The two corridors of the routing revision
+below are keep-outs too.
 
 ================================= ============ ================ ============== ==============
-Channel                           Width (um)   Driver strips     Gross (um²)    Net (um²)
+Keep-out                          Width (um)   Driver strips     Gross (um²)    Net (um²)
 ================================= ============ ================ ============== ==============
-u_bulk_even to u_bulk_odd          60.0         both sides       20,865         14,410
-u_density_even to u_density_odd    60.0         both sides       20,865         14,410
-u_area_1 to u_cam                  99.98        both sides       36,512         30,030
-Total                                                            78,242         58,851
+u_bulk_even to u_bulk_odd          150.0        both sides       58,354         51,898
+u_density_even to u_density_odd    150.0        both sides       58,354         51,898
+u_area_1 to u_cam                  99.98        both sides       36,512         30,029
+South corridor, under u_area_1     58.9 high    under each macro 62,365         62,365
+and u_cam
+Band P corridor                    30.0 high    none             45,486         45,486
+Total                                                            261,071        241,676
 ================================= ============ ================ ============== ==============
 
 Bands N, P and Q and the band between the area memories hold logic and are
@@ -157,12 +176,12 @@ no keep-outs. The clock trunk runs up the central channel as wiring only.
 Routing revision
 ================
 
-The sections above give the floorplan of runs R02 to R04. Global routing of
-that floorplan left 2,195 gcell edges over capacity, because the memories
-block met1 to met4 over almost all of their area, so every net between band P
-and the south half crossed the density row through the central channel and
-turned along band P at its mouth. The floorplan was opened for routing as
-listed below, with the outline kept at 1,670 x 2,505 um.
+Runs R02 to R04 used a tighter floorplan, on which global routing left 2,195
+gcell edges over capacity: the memories block met1 to met4 over almost all
+of their area, so every net between band P and the south half crossed the
+density row through the central channel and turned along band P at its
+mouth. From run R06 the floorplan was opened for routing as listed below,
+and from run R08 the outline is the one derived above.
 
 ==================================== ============= =============
 Item                                 Runs R02-R04  Since R06
@@ -175,10 +194,64 @@ Global-route capacity, met1 / met2   0.45 / 0.35   0.30 / 0.30
 ==================================== ============= =============
 
 Taller bands and a lower placement density were tried and drew more logic
-into the crowded bands, so they were not kept. Global routing now ends with
-145 edges over their adjusted capacity, between the area memories and above
-u_cam, each with free physical tracks, and detailed routing ends with no
-marker. Placed utilization is 45.7% of the free rows.
+into the crowded bands, so they were not kept. On the layout of run R08,
+global routing ends with 64 edges over their adjusted capacity, each with
+free physical tracks, and detailed routing ends with no marker.
+
+Clock tree
+==========
+
+The clk domain has 257 sinks on the port's own net (registers and the
+fourteen SRAM clock pins) and ten clock gates that carry the other 12,585
+registers, several of them spread over the whole die. A tree behind each
+gate would cross the die after the gate, and the tree builder of the flow,
+which balances the gates against each other, reached 5.9 ns of insertion
+delay in run R07. The flow therefore builds the clk tree itself
+(flow/clock_tree.tcl), with copies of the clock gates in the regions:
+
+===================== ============================== ==========================================
+Level                 Cell                           Place and load
+===================== ============================== ==========================================
+Head                  clkbuf_16                      At the clk pin, one load on the port
+Roots                 inv_16                         At the clk pin; each drives a trunk east
+                                                     along band Q to the hubs
+Hubs                  inv_16                         Together at the middle of the core, in band
+                                                     Q; each drives a spine to its sectors
+Sectors, regions      inv_16, made smaller to        Among their loads, found by halving
+                      balance
+Groups                sdlclkp_4 copies of a gate,    At most four leaves of one gate, or of the
+                      or clkbuf_16                   ungated sinks, within 160 um
+Leaves                clkbuf_16 to clkbuf_1          At most 32 sinks of one group within 120 um
+                                                     and 0.07 pF, so that clock pins see sharp
+                                                     edges
+===================== ============================== ==========================================
+
+Every path from the port passes the same levels, four of them inverting. A
+gate's copies share its enable and test enable, and the gate itself drives
+the first of its groups, so every register keeps the gate of the RTL as the
+function of its clock. A balance pass then reads the arrivals on placement
+wires, level by level from the top, makes the early drivers smaller and puts
+a delay cell in front of a branch still early by more than 0.12 ns. The ECO
+stage reads the arrivals on extracted wires and, where they spread more than
+0.5 ns, makes the leaves of the latest sinks larger and puts delay cells in
+front of the leaves of the earliest. pclk, with 99 registers near its port,
+keeps the tree builder's tree.
+
+Every net above the leaves has the trunk rule, double width and double
+spacing on met3 and met4, and the router holds it on those layers. The
+project's clock check on the routed layout of run R08 reads:
+
+======================= ==================== ============ ==========================================
+Item                    Measured             Target       Verdict
+======================= ==================== ============ ==========================================
+Insertion delay, clk    3.317 ns             3.5 ns       passes
+Skew, clk               0.550 ns             0.6 ns       passes
+Insertion delay, pclk   0.782 ns             3.5 ns       passes
+Trunk rule assigned     1,109 of 1,109 nets  all          passes
+Trunk wiring            32 of 1,109 nets     none         fails: up to 3.7 um off met3 and met4 and
+                        with some wire off                up to 11.7 um at the default width, each
+                        the rule                          beside a pin, beyond the check's 1.5 um
+======================= ==================== ============ ==========================================
 
 Pins
 ====

@@ -13,8 +13,8 @@ registers.
 Placement in the chip
 =====================
 
-The block is a 3:2 rectangle with its long sides west and east, 1,670 x
-2,505 um at the current outline. Its west edge faces the crank model, its
+The block is a 3:2 rectangle with its long sides west and east, 1,676 x
+2,514 um (die_area_um2 = 4,213,464), the outline frozen with the RTL. Its west edge faces the crank model, its
 east edge the combustion model and its south edge the signal-emulation block
 and the APB fabric. The pin order of each edge is written in the layout
 scripts (flow/pin_order.tcl) and is the same list that both neighbours place
@@ -45,7 +45,8 @@ clk (80 MHz) enters at the west edge and pclk (50 MHz) at the south edge, and
 the two are asynchronous. Port delays are counted from the mean clock
 arrival at the block's registers, so the top balances its own registers to
 the block's insertion delay, which the block holds at 3.5 ns or less at the
-slow corner. The budgets below are those the neighbours must meet outside
+slow corner (3.317 ns at most on the routed layout of run R08, with 0.550 ns
+of skew). The budgets below are those the neighbours must meet outside
 the block.
 
 ================================== ============ ============ =====================

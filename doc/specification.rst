@@ -185,10 +185,21 @@ cells. The excess over the estimate lies in the parameter registers and in
 the partial-product registers of about forty two-stage multipliers. The
 measured cell counts are recorded in the table of runs.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit e17fe24, the last commit that changed rtl/; the
+freeze is declared from the layout of run R08. The netlist of the frozen RTL
+holds 83,276 cells (905,107 um² with scan flip-flops), and the outline below
+is derived from it. After the freeze an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.
+
 Floorplan
 =========
 
-The outline is a 3:2 rectangle with its long sides west and east. The
+The outline is a 3:2 rectangle with its long sides west and east, frozen
+with the RTL at 1,676 x 2,514 um (die_area_um2 = 4,213,464), the smallest
+3:2 outline whose free rows the cells fill to 45%. The
 macros are placed by name from a script, the property memories in two rows
 across the north, the area memories in a column in the south-west and the cam
 memory at the south edge, and the logic fills the bands between them and the
