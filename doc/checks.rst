@@ -238,34 +238,35 @@ fails with every trunk net listed as not routed.
 Results
 -------
 
-The results on the routed layout of run R08 (build/pd/final.def, parasitics
+The results on the routed layout of run R09 (build/pd/final.def, parasitics
 extracted from the wires with the maximum rules) are given below. The run
-took 10 s.
+took 11 s.
 
 ==================== ============== ============== =====================================
 Item                 Figure         Limit          Result
 ==================== ============== ============== =====================================
 Clock sinks          12,842 pins    all reached    PASS, 12,828 flip-flops and 14 SRAM
                                                    clock pins
-Insertion delay clk  3.317 ns       3.5 ns         PASS, latest at
-                                                   u_pressure_file.pressure[1][20]
-Skew clk             0.550 ns       0.6 ns         PASS, 2.767 to 3.317 ns
+Insertion delay clk  3.315 ns       3.5 ns         PASS, latest at
+                                                   g_pipe[0].u_orifice_pipe.forward_2
+Skew clk             0.554 ns       0.6 ns         PASS, 2.761 to 3.315 ns
 Insertion delay pclk 0.782 ns       3.5 ns         PASS
-Skew pclk            0.013 ns       0.6 ns         PASS
-Trunk rule assigned  0 of 1,109     0 nets         PASS
+Skew pclk            0.012 ns       0.6 ns         PASS
+Trunk rule assigned  0 of 1,102     0 nets         PASS
                      nets without
                      it
-Trunk wiring         32 of 1,109    0 nets         FAIL, up to 3.7 um off met3 and met4
-                     nets off the                  and up to 11.7 um at the default
-                     rule                          width a net, each beside a pin and
-                                                   beyond the 1.5 um of pin access
+Trunk wiring         42 of 1,102    0 nets         FAIL, up to 5.3 um off met3 and met4
+                     nets off the                  and up to 24.8 um at the default
+                     rule                          width a net, where the router left
+                                                   the rule's width near pins
 ==================== ============== ============== =====================================
 
-On the routed layout of run R07, with the tree builder's tree, the same check
-read 5.899 ns of insertion delay and 150 of 227 trunk nets off the rule. On
-the layout of run R08 before this check left antenna diodes out of the sinks,
-it took a diode on a clock net as the earliest sink and read 1.396 ns of
-skew.
+On the layout of run R08 the same check read 3.317 ns, 0.550 ns and 32 of
+1,109 trunk nets off the rule. On the routed layout of run R07, with the
+tree builder's tree, it read 5.899 ns of insertion delay and 150 of 227
+trunk nets off the rule. On a layout of the R08 flow, before the check left
+antenna diodes out of the sinks, it took a diode on a clock net as the
+earliest sink and read 1.396 ns of skew.
 
 Failing inputs
 --------------

@@ -194,9 +194,9 @@ Global-route capacity, met1 / met2   0.45 / 0.35   0.30 / 0.30
 ==================================== ============= =============
 
 Taller bands and a lower placement density were tried and drew more logic
-into the crowded bands, so they were not kept. On the layout of run R08,
-global routing ends with 64 edges over their adjusted capacity, each with
-free physical tracks, and detailed routing ends with no marker.
+into the crowded bands, so they were not kept. On the layout of run R09,
+global routing ends with 92 edges over their adjusted capacity, and
+detailed routing ends with no marker.
 
 Clock tree
 ==========
@@ -239,18 +239,19 @@ keeps the tree builder's tree.
 
 Every net above the leaves has the trunk rule, double width and double
 spacing on met3 and met4, and the router holds it on those layers. The
-project's clock check on the routed layout of run R08 reads:
+project's clock check on the routed layout of run R09 reads:
 
 ======================= ==================== ============ ==========================================
 Item                    Measured             Target       Verdict
 ======================= ==================== ============ ==========================================
-Insertion delay, clk    3.317 ns             3.5 ns       passes
-Skew, clk               0.550 ns             0.6 ns       passes
+Insertion delay, clk    3.315 ns             3.5 ns       passes
+Skew, clk               0.554 ns             0.6 ns       passes
 Insertion delay, pclk   0.782 ns             3.5 ns       passes
-Trunk rule assigned     1,109 of 1,109 nets  all          passes
-Trunk wiring            32 of 1,109 nets     none         fails: up to 3.7 um off met3 and met4 and
-                        with some wire off                up to 11.7 um at the default width, each
-                        the rule                          beside a pin, beyond the check's 1.5 um
+Trunk rule assigned     1,102 of 1,102 nets  all          passes
+Trunk wiring            42 of 1,102 nets     none         fails: up to 5.3 um off met3 and met4 and
+                        with some wire off                up to 24.8 um at the default width a net,
+                        the rule                          where the router left the rule's width
+                                                          near pins
 ======================= ==================== ============ ==========================================
 
 Pins
