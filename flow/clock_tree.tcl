@@ -504,18 +504,29 @@ proc ct_tune_delay {inst cell latest} {
 # larger, and leaves whose sinks the clock reaches more than ct_routed_skew
 # before the latest get a delay cell in front, the slowest that keeps their
 # sinks within the latest. It returns the cells it added or changed.
-set ct_routed_skew 0.50
+set ct_routed_skew 0.55
 set ct_leaf_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
                    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
-# Late arrival at each clk sink, and the leaf that drives it
+# Late arrival at each clk sink, and the leaf that drives it (database names)
 proc ct_sink_arrivals {} {
     set found [dict create]
-    foreach name [dict get [clock_networks] sinks] {
-        set pin [get_pins $name]
-        if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
-        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-        dict set found $name [list [ct_arrival $name] [get_name [get_cells -of_objects $driver]]]
+    set networks [clock_networks]
+    foreach net [dict get $networks leaf] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__diode_[0-9]+$} $master] || [is_clock_repeater $master] || [is_clock_gate $master]} continue
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set pin [get_pins $name]
+            if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+            dict set found $name [list [ct_arrival $name] $driver]
+        }
     }
     return $found
 }

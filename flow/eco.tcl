@@ -1,9 +1,10 @@
 #==============================================================================
-# eco.tcl : timing and limit repair on the routed database
+# eco.tcl : clock balance, timing and limit repair on the routed database
 #==============================================================================
 
 source flow/closing_settings.tcl
 source flow/stage_tools.tcl
+source flow/clock_tree.tcl
 
 set ::clock_tree_built 1
 set design_input 9_detail_route
@@ -14,33 +15,37 @@ open_summary eco
 #------------------------------------------------------------------------------
 # Violations on extracted wires
 #------------------------------------------------------------------------------
-# The parasitics are those that the routing stage extracted from this same
-# database, one file a corner.
+# The parasitics of the first round are those that the routing stage
+# extracted from this same database, one file a corner; each round extracts
+# its own.
 foreach corner [list $slow_corner $fast_corner] {
     read_spef -corner $corner $pd_dir/9_detail_route_$corner.spef
 }
 note_timing "routed database"
 
-# Failing checks by kind: setup and hold at any corner, and the limits
+# Failing checks by kind: setup and hold at any corner, the limits that repair
+# can mend, and the clk tree's spread against the balance of the tree stage
+# (clock_tree.tcl, Balance on the routed database)
 proc failing_checks {} {
-    set found [dict create setup 0 hold 0 limits 0]
+    set found [dict create setup 0 hold 0 limits 0 clock 0]
     foreach scene [sta::scenes] {
         if {[sta::worst_slack_scene $scene max] < 0} { dict incr found setup }
         if {[sta::worst_slack_scene $scene min] < 0} { dict incr found hold }
     }
-    dict incr found limits [limit_violation_count]
+    dict set found limits [fixable_limit_violations]
+    lassign [ct_spread [ct_sink_arrivals]] earliest latest
+    note [format "  clk sink arrivals on extracted wires %.3f to %.3f ns" $earliest $latest]
+    dict set found clock [expr {$latest - $earliest > $::ct_routed_skew ? 1 : 0}]
     return $found
 }
 
-set failing [failing_checks]
+proc report_failing {failing label} {
+    dict for {kind count} $failing { note_value "failing $kind checks$label" $count }
+}
 
-# The clk tree's spread on extracted wires, against the balance of the tree
-# stage (clock_tree.tcl, Balance on the routed database)
-source flow/clock_tree.tcl
-lassign [ct_spread [ct_sink_arrivals]] earliest latest
-note [format "clk sink arrivals on extracted wires                %.3f to %.3f ns" $earliest $latest]
-dict set failing clock [expr {$latest - $earliest > $ct_routed_skew ? 1 : 0}]
-dict for {kind count} $failing { note_value "failing $kind checks" $count }
+set failing [failing_checks]
+report_failing $failing ""
+note_value "limit violations, macro and clk tree pins included" [limit_violation_count]
 
 # Nothing to mend: the routed database passes on unchanged
 if {[tcl::mathop::+ {*}[dict values $failing]] == 0} {
@@ -55,78 +60,110 @@ if {[tcl::mathop::+ {*}[dict values $failing]] == 0} {
 }
 
 #------------------------------------------------------------------------------
-# Repair
+# Repair rounds
 #------------------------------------------------------------------------------
-# Filler cells and metal fill give way to the repair and come back after it.
-# Only new and resized cells may move, so every placed cell is locked for the
-# legaliser and its place and master are kept for the comparison after it.
-remove_fillers
-foreach fill [$block getFills] { odb::dbFill_destroy $fill }
+# A round mends what fails, routes the touched nets again and extracts anew;
+# wires routed again can break a limit or a hold check of their own, so the
+# rounds go on while something fails, up to eco_rounds.
+set eco_rounds 6
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
+proc eco_round {failing round} {
+    set block [ord::get_db_block]
 
-# Each kind of repair runs only where its checks fail, and timing repair
-# without margins, so that cells and wires that pass stay as they are. The
-# clk tree is balanced first, since its changes move setup and hold.
-global_route -start_incremental
-if {[dict get $failing clock]} { ct_balance_routed }
-if {[dict get $failing limits]} { repair_limits -slew_margin $slew_margin -cap_margin $cap_margin }
-if {[dict get $failing setup]} { repair_timing -setup -setup_margin 0 }
-if {[dict get $failing hold]} { repair_timing -hold -hold_margin 0 }
+    # Filler cells and metal fill give way to the repair and come back after
+    # it. Only new and resized cells may move, so every placed cell is locked
+    # for the legaliser and its place and master are kept for the comparison
+    # after it.
+    remove_fillers
+    foreach fill [$block getFills] { odb::dbFill_destroy $fill }
 
-# A resized cell may need to move: it is freed for the legaliser
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
-}
-set_placement_padding -masters $padded_cells -left 1 -right 1
-detailed_placement
 
-# Wires of every net on a new, moved or resized cell are routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    # Each kind of repair runs only where its checks fail, and timing repair
+    # without margins, so that cells and wires that pass stay as they are. The
+    # clk tree is balanced first, since its changes move setup and hold.
+    global_route -start_incremental
+    if {[dict get $failing clock]} { ct_balance_routed }
+    if {[dict get $failing limits]} { repair_limits -slew_margin $::slew_margin -cap_margin $::cap_margin }
+    if {[dict get $failing setup]} { repair_timing -setup -setup_margin 0 }
+    if {[dict get $failing hold]} { repair_timing -hold -hold_margin 0 }
+
+    # A resized cell may need to move: it is freed for the legaliser
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
     }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-note_value "nets routed again" [dict size $touched]
+    set_placement_padding -masters $::padded_cells -left 1 -right 1
+    detailed_placement
 
-set networks [clock_networks]
-assign_trunk_rule $networks
-global_route -end_incremental
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-    -droute_time_limit $route_time_limit -output_drc $report_dir/eco_drc.rpt -verbose 1
+    # Wires of every net on a new, moved or resized cell are routed again
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    # A limit that the repair left, its estimate of the wire being short, is
+    # a detour of the router: such nets are routed again too
+    foreach name $::fixable_limit_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set touched $name $net }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    note_value "round $round: nets routed again" [dict size $touched]
 
-# Rerouted long nets can break antenna rules again
-set antenna_nets [check_antennas]
-for {set round 1} {$antenna_nets > 0 && $round <= $antenna_rounds} {incr round} {
-    note_value "nets with antenna violations, round $round" $antenna_nets
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-        -droute_time_limit $route_time_limit -output_drc $report_dir/eco_drc.rpt -verbose 1
+    assign_trunk_rule [clock_networks]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer \
+        -droute_time_limit $::route_time_limit -output_drc $::report_dir/eco_drc.rpt -verbose 1
+
+    # Rerouted long nets can break antenna rules again
     set antenna_nets [check_antennas]
+    for {set antenna_round 1} {$antenna_nets > 0 && $antenna_round <= $::antenna_rounds} {incr antenna_round} {
+        note_value "round $round: nets with antenna violations, pass $antenna_round" $antenna_nets
+        repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+        detailed_route -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer \
+            -droute_time_limit $::route_time_limit -output_drc $::report_dir/eco_drc.rpt -verbose 1
+        set antenna_nets [check_antennas]
+    }
+
+    filler_placement $::fill_cells
+    density_fill -rules $::fill_rules
+    global_connect
+    check_placement -verbose
+
+    # Parasitics of the round's wires
+    foreach corner [list $::slow_corner $::fast_corner] {
+        extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
+        write_spef $::pd_dir/10_eco_$corner.spef
+    }
+    foreach corner [list $::slow_corner $::fast_corner] {
+        read_spef -corner $corner $::pd_dir/10_eco_$corner.spef
+    }
+    note_timing "after ECO round $round, extracted"
 }
 
-filler_placement $fill_cells
-density_fill -rules $fill_rules
-global_connect
-check_placement -verbose
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    eco_round $failing $round
+    set failing [failing_checks]
+    report_failing $failing " after round $round"
+    if {[tcl::mathop::+ {*}[dict values $failing]] == 0} break
+}
 
 write_db      $pd_dir/10_eco.odb
 write_def     $pd_dir/10_eco.def
@@ -140,14 +177,7 @@ write_verilog $pd_dir/final.v
 detailed_route -check_only -output_drc $report_dir/eco_check.rpt
 note_value "router violations" [count_violations $report_dir/eco_check.rpt]
 note_value "nets with antenna violations" [check_antennas -report_file $report_dir/eco_antennas.txt]
-foreach corner [list $slow_corner $fast_corner] {
-    extract_parasitics -ext_model_file [dict get $rcx_rules $corner]
-    write_spef $pd_dir/10_eco_$corner.spef
-}
-foreach corner [list $slow_corner $fast_corner] {
-    read_spef -corner $corner $pd_dir/10_eco_$corner.spef
-}
-note_timing "after the ECO, extracted"
-dict for {kind count} [failing_checks] { note_value "failing $kind checks after the ECO" $count }
+report_failing [failing_checks] " after the ECO"
+note_value "limit violations after the ECO, macro and clk tree pins included" [limit_violation_count]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_limits.txt
 close $summary

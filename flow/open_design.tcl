@@ -18,6 +18,7 @@ foreach {corner lib} [list $slow_corner $slow_lib $fast_corner $fast_lib] {
 read_db  $pd_dir/$design_input.odb
 read_sdc $sdc_file
 source   $rc_script
+set_cut_resistances
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer

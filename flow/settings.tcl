@@ -23,6 +23,31 @@ set tech_lef        $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef        $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib        $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set rc_script       $platform_dir/setRC.tcl
+# The platform's technology LEF gives no via resistance, and extraction then
+# guesses it; the kit's nominal technology LEF gives it for each cut layer.
+set kit_tech_lef    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+# Resistance of each cut layer (ohm per cut) from the kit's technology LEF,
+# set on the database's technology before any extraction
+proc set_cut_resistances {} {
+    set tech [ord::get_db_tech]
+    set file [open $::kit_tech_lef]
+    set layer ""
+    set found 0
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name }
+        if {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} { set layer "" }
+        if {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            set db_layer [$tech findLayer $layer]
+            if {$db_layer ne "NULL" && [$db_layer getType] eq "CUT"} {
+                $db_layer setResistance $ohms
+                incr found
+            }
+        }
+    }
+    close $file
+    if {$found < 5} { error "cut resistances: $found cut layers found in $::kit_tech_lef, five expected" }
+}
 
 # Run-time copies of the SRAM views, made by flow.mk: the Liberty without the
 # 0.04 ns pin transition that no cell meets, the LEF with gate antenna areas.

@@ -63,6 +63,27 @@ proc repair_limits {args} {
     read_sdc $::sdc_file
 }
 
+# Violations of the limits that repair can mend: pins of macros, whose own
+# limits the SDC replaces, and pins of cells held with dont_touch (the clk
+# tree) are left out. The nets of those pins are left in ::fixable_limit_nets.
+proc fixable_limit_violations {} {
+    set ::fixable_limit_nets {}
+    unset_case_analysis [get_ports $::test_control_ports]
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    read_sdc $::sdc_file
+    set block [ord::get_db_block]
+    set pins [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+        dict set pins $inst_name/$pin 1
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend ::fixable_limit_nets [[$iterm getNet] getName] }
+    }
+    return [dict size $pins]
+}
+
 proc limit_violation_count {} {
     unset_case_analysis [get_ports $::test_control_ports]
     set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \

@@ -144,6 +144,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     set parasitics "read from $::env(CLOCK_SPEF)"
 } elseif {$routed == [llength $trunk_nets] + [llength $leaf_nets]} {
     set spef_dir [expr {[info exists ::env(CLOCK_DIR)] ? $::env(CLOCK_DIR) : [pwd]}]
+    set_cut_resistances
     define_process_corner -ext_model_index 0 ss
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
     write_spef $spef_dir/clock_check.spef
