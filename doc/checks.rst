@@ -196,7 +196,8 @@ and no sink. Every flip-flop clock pin and every SRAM clock pin (clk0 and
 clk1 of the seven macros, fourteen in all) must be reached from a clock port.
 
 Parasitics are read from a SPEF where one is named, extracted from the wires
-with the kit's maximum rules where every clock net is routed, and otherwise
+with the kit's maximum rules and its via resistances where every clock net is
+routed, and otherwise
 estimated from placement with clock wires on met3 and met4. The log names the
 source.
 
@@ -238,30 +239,31 @@ fails with every trunk net listed as not routed.
 Results
 -------
 
-The results on the routed layout of run R09 (build/pd/final.def, parasitics
-extracted from the wires with the maximum rules) are given below. The run
-took 11 s.
+The results on the routed layout of run R10 (build/pd/final.def, parasitics
+extracted from the wires with the maximum rules and the kit's via
+resistances) are given below. The run took 11 s.
 
 ==================== ============== ============== =====================================
 Item                 Figure         Limit          Result
 ==================== ============== ============== =====================================
 Clock sinks          12,842 pins    all reached    PASS, 12,828 flip-flops and 14 SRAM
                                                    clock pins
-Insertion delay clk  3.315 ns       3.5 ns         PASS, latest at
-                                                   g_pipe[0].u_orifice_pipe.forward_2
-Skew clk             0.554 ns       0.6 ns         PASS, 2.761 to 3.315 ns
-Insertion delay pclk 0.782 ns       3.5 ns         PASS
+Insertion delay clk  3.386 ns       3.5 ns         PASS, latest at
+                                                   u_pump_unit.fraction[0]
+Skew clk             0.549 ns       0.6 ns         PASS, 2.836 to 3.386 ns
+Insertion delay pclk 0.785 ns       3.5 ns         PASS
 Skew pclk            0.012 ns       0.6 ns         PASS
-Trunk rule assigned  0 of 1,102     0 nets         PASS
+Trunk rule assigned  0 of 1,149     0 nets         PASS
                      nets without
                      it
-Trunk wiring         42 of 1,102    0 nets         FAIL, up to 5.3 um off met3 and met4
-                     nets off the                  and up to 24.8 um at the default
+Trunk wiring         38 of 1,149    0 nets         FAIL, up to 4.5 um off met3 and met4
+                     nets off the                  and up to 11.5 um at the default
                      rule                          width a net, where the router left
                                                    the rule's width near pins
 ==================== ============== ============== =====================================
 
-On the layout of run R08 the same check read 3.317 ns, 0.550 ns and 32 of
+On the layout of run R09, extracted with guessed via resistances, the check
+read 3.315 ns, 0.554 ns and 42 of 1,102 trunk nets off the rule. On the layout of run R08 the same check read 3.317 ns, 0.550 ns and 32 of
 1,109 trunk nets off the rule. On the routed layout of run R07, with the
 tree builder's tree, it read 5.899 ns of insertion delay and 150 of 227
 trunk nets off the rule. On a layout of the R08 flow, before the check left

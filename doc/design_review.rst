@@ -70,7 +70,7 @@ where the figure comes from a layout run.
        pending.
      - Bench runs apb_tables and reset_core (accesses while the clk domain is
        in reset and while the engine is idle); gating slack in signoff timing.
-     - Passes, gating slack included (R09, with the gate copies of the clock
+     - Passes, gating slack included (R10, with the gate copies of the clock
        tree)
    * - DR-5
      - Medium
@@ -105,14 +105,14 @@ where the figure comes from a layout run.
        shared by all macros and runs through the edge margins.
      - Global-route congestion at the first placement, in the table of runs.
      - Routing revision: 145 edges left at global route, no router marker
-       (R06); 92 edges and no marker on the frozen outline (R09)
+       (R06); 82 edges and no marker on the frozen outline (R10)
    * - DR-9
      - High
      - u_cam at the south-edge centre overlapped u_area_1 by 165 um in height.
      - u_cam at x 600 to 1,080 um. A third pipe's memory is derived only if
        the first synthesis chooses it.
      - signoff macros check; the floorplan check in CI.
-     - Passes: floorplan check and signoff macros (R09)
+     - Passes: floorplan check and signoff macros (R10)
    * - DR-10
      - Low
      - The plan's utilization did not follow from its own numbers.
@@ -120,7 +120,7 @@ where the figure comes from a layout run.
        listed by area.
      - The floorplan check in CI; the derivation in the floorplan document.
      - Passes: 45.0% derived from the frozen netlist at the outline
-       1,676 x 2,514 um, 49.3% placed (R09)
+       1,676 x 2,514 um, 49.3% placed (R10)
    * - DR-11
      - Low
      - SRAM address and control pins have a 0.04 ns transition limit that no
@@ -130,7 +130,7 @@ where the figure comes from a layout run.
        SDC's limit, with the figure marked as an estimate.
      - signoff electrical with the listed pins; placement report of those
        pins' transition.
-     - Passes in signoff electrical with the pins listed (R09)
+     - Passes in signoff electrical with the pins listed (R10)
    * - SR-1
      - High
      - The pump's inlet and delivery valves followed sign(dp), so the rail
@@ -150,7 +150,7 @@ where the figure comes from a layout run.
        synchronizer, for assertion and release, and clears the handshake there
        synchronously. The minimum reset length includes that delay.
      - Bench run reset_both; signoff crossings.
-     - Passes, signoff crossings included (R09)
+     - Passes, signoff crossings included (R10)
    * - SR-3
      - Medium
      - A second Newton step in both reciprocal units and one more cycle for the

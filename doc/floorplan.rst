@@ -194,8 +194,8 @@ Global-route capacity, met1 / met2   0.45 / 0.35   0.30 / 0.30
 ==================================== ============= =============
 
 Taller bands and a lower placement density were tried and drew more logic
-into the crowded bands, so they were not kept. On the layout of run R09,
-global routing ends with 92 edges over their adjusted capacity, and
+into the crowded bands, so they were not kept. On the layout of run R10,
+global routing ends with 82 edges over their adjusted capacity, and
 detailed routing ends with no marker.
 
 Clock tree
@@ -233,23 +233,23 @@ function of its clock. A balance pass then reads the arrivals on placement
 wires, level by level from the top, makes the early drivers smaller and puts
 a delay cell in front of a branch still early by more than 0.12 ns. The ECO
 stage reads the arrivals on extracted wires and, where they spread more than
-0.5 ns, makes the leaves of the latest sinks larger and puts delay cells in
+0.55 ns, makes the leaves of the latest sinks larger and puts delay cells in
 front of the leaves of the earliest. pclk, with 99 registers near its port,
 keeps the tree builder's tree.
 
 Every net above the leaves has the trunk rule, double width and double
 spacing on met3 and met4, and the router holds it on those layers. The
-project's clock check on the routed layout of run R09 reads:
+project's clock check on the routed layout of run R10 reads:
 
 ======================= ==================== ============ ==========================================
 Item                    Measured             Target       Verdict
 ======================= ==================== ============ ==========================================
-Insertion delay, clk    3.315 ns             3.5 ns       passes
-Skew, clk               0.554 ns             0.6 ns       passes
-Insertion delay, pclk   0.782 ns             3.5 ns       passes
-Trunk rule assigned     1,102 of 1,102 nets  all          passes
-Trunk wiring            42 of 1,102 nets     none         fails: up to 5.3 um off met3 and met4 and
-                        with some wire off                up to 24.8 um at the default width a net,
+Insertion delay, clk    3.386 ns             3.5 ns       passes
+Skew, clk               0.549 ns             0.6 ns       passes
+Insertion delay, pclk   0.785 ns             3.5 ns       passes
+Trunk rule assigned     1,149 of 1,149 nets  all          passes
+Trunk wiring            38 of 1,149 nets     none         fails: up to 4.5 um off met3 and met4 and
+                        with some wire off                up to 11.5 um at the default width a net,
                         the rule                          where the router left the rule's width
                                                           near pins
 ======================= ==================== ============ ==========================================

@@ -45,7 +45,7 @@ clk (80 MHz) enters at the west edge and pclk (50 MHz) at the south edge, and
 the two are asynchronous. Port delays are counted from the mean clock
 arrival at the block's registers, so the top balances its own registers to
 the block's insertion delay, which the block holds at 3.5 ns or less at the
-slow corner (3.315 ns at most on the routed layout of run R09, with 0.554 ns
+slow corner (3.386 ns at most on the routed layout of run R10, with 0.549 ns
 of skew). The budgets below are those the neighbours must meet outside
 the block.
 

@@ -17,4 +17,7 @@ R03, R04  RTL timing fixes at placement
 R05       First whole sign-off
 R06       Sign-off of the committed route stages
 R07       Sign-off after the test-control repair
+R08       Sign-off with the project's own clock tree
+R09       Output buffers; stopped on two small misses
+R10       Sign-off with the kit's via resistances and ECO rounds
 ========= ==================================================================
