@@ -70,5 +70,7 @@ nets, of which 38 keep up to 4.5 um of wire off met3 and met4 or up to
 through all eight chains of the routed netlist passes; no output is unknown
 after reset on the routed netlist. The narrow pieces join pins that stand a
 few microns apart, mostly where the balance put delay cells beside the cell
-they delay. The block is therefore not done, although the sign-off command
-passes: the specification asks the trunk check clean as well.
+they delay. Routing the 38 nets again on a copy of this layout left 28 off
+the rule and moved the skew to 0.611 ns, so that was not kept. The block is
+therefore not done, although the sign-off command passes: the specification
+asks the trunk check clean as well.
