@@ -14,8 +14,8 @@ below was worked through a concrete case, the plan was fixed, and a test or
 run covers it. The table gives each finding, its severity, the fix and the
 covering test or run. Runs named "bench" are testbench runs of the document
 Hydraulic model engine: verification. The column Status gives the result of the
-covering test or run at the commit named in the README, and names the run
-where the figure comes from a layout run.
+covering test or run at run R10, the last whole sign-off, and names that run
+in every row. The model tests pass on the model of that run (26 passed).
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,10 @@ where the figure comes from a layout run.
        the loop chain, so the extra cycle costs nothing.
      - Placement report of the longest SRAM output net; signoff electrical on
        the routed design.
-     - Placement report exists; routed check open
+     - Passes: signoff electrical on the routed layout, every SRAM output
+       within its 27.56 fF limit, the worst at 20.26 fF (R10). The placement
+       report of R10 shows two SRAM output nets over the limit before repair,
+       the worst u_cam dout0[11] at 31.6 fF.
    * - DR-2
      - High
      - Counted with two-cycle multiplies, the loop was 38 to 41 cycles and a
@@ -47,7 +50,7 @@ where the figure comes from a layout run.
        and output overlap the neighbouring frames.
      - Bench run workload (FIGURE substep_cycles and frame_cycles, fails above
        40 and 80); goal bench_frame_cycles.
-     - Passes: 38 and 78 cycles
+     - Passes: 38 and 78 cycles, goal met (R10 bench)
    * - DR-3
      - High
      - An APB write is in flight when rst_n falls. The clk side is cleared, the
@@ -59,7 +62,7 @@ where the figure comes from a layout run.
        has been seen low. A refused access is never performed later.
      - Bench runs reset_core and reset_both (assertion swept over every cycle
        of an access, then an access in the first cycle after release).
-     - Passes
+     - Passes (R10 bench)
    * - DR-4
      - High
      - The APB bridge's clock gate was enabled by the sequencer. With rst_n low
@@ -79,7 +82,7 @@ where the figure comes from a layout run.
      - G is the full slope below DP_LAMINAR and half above it, a one-bit shift
        chosen by the comparator that forms u.
      - Model test of the stiff case; bench run stiff.
-     - Passes
+     - Passes (model test and R10 bench)
    * - DR-6
      - Medium
      - Point i + 1 left the table at its edges: pressure at saturation wrapped
@@ -88,7 +91,7 @@ where the figure comes from a layout run.
      - The index is clamped to [0, n - 2] and the fraction saturates. Only the
        cam table wraps.
      - Bench run grid_edges.
-     - Passes
+     - Passes (R10 bench)
    * - DR-7
      - Medium
      - Three pressure read ports could not feed the property unit and two
@@ -96,7 +99,7 @@ where the figure comes from a layout run.
      - One read port for the property unit, two for each pipe and one shared
        by the needle unit and output stage.
      - Bench FIGURE substep_cycles.
-     - Passes: 38 cycles
+     - Passes: 38 cycles (R10 bench)
    * - DR-8
      - Medium
      - All corner products of band P crossed to band Q, about 253 signals
@@ -104,8 +107,8 @@ where the figure comes from a layout run.
      - K is summed in band P, so fewer bits cross. The port-0 write bus is
        shared by all macros and runs through the edge margins.
      - Global-route congestion at the first placement, in the table of runs.
-     - Routing revision: 145 edges left at global route, no router marker
-       (R06); 82 edges and no marker on the frozen outline (R10)
+     - Routed clean: 82 overflowing edges left at global route, no router
+       marker and no DRC fault on the frozen outline (R10)
    * - DR-9
      - High
      - u_cam at the south-edge centre overlapped u_area_1 by 165 um in height.
@@ -140,7 +143,7 @@ where the figure comes from a layout run.
        dp. The metering inlet and delivery valve set it.
      - Model test of a pump stroke against the expected physical behaviour;
        bench run pump_stroke.
-     - Passes
+     - Passes (model test and R10 bench)
    * - SR-2
      - High
      - A reset synchronizer aligns only release, so presetn asserted near a
@@ -159,7 +162,8 @@ where the figure comes from a layout run.
        measured by the model test. A volume is updated as soon as its sums are
        complete, so the rail and the last volume take consecutive cycles.
      - Bench FIGURE substep_cycles.
-     - Passes: 38 cycles; 2^-13.47 and 2^-16.00 measured
+     - Passes: 38 cycles (R10 bench); 2^-13.47 and 2^-16.00 measured by the
+       model test
    * - SR-4
      - Medium
      - Idle was undefined, so a table write while a frame ran could take port
@@ -168,11 +172,11 @@ where the figure comes from a layout run.
        table, memory or parameter access while not idle ends with pslverr and
        has no effect. crank_ready is low while RUN is clear.
      - Bench run apb_tables.
-     - Passes
+     - Passes (R10 bench)
    * - SR-5
      - Medium
      - A needle resting on its seat could report a seat contact every frame.
      - An event is flagged only when the needle arrives at a limit it was not
        at before the sub-step, ORed over both sub-steps.
      - Model test and bench run contacts.
-     - Passes
+     - Passes (model test and R10 bench)

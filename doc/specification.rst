@@ -181,9 +181,32 @@ synthesis, to the count of pipes that comes nearest that figure. That
 synthesis gave 87,101 cells with two pipes (run R01), each pipe about 13,900
 of them, so a third pipe would only take the count further away, and
 ORIFICE_PIPES is 2. After the timing work of run R04 the netlist holds 83,283
-cells. The excess over the estimate lies in the parameter registers and in
-the partial-product registers of about forty two-stage multipliers. The
-measured cell counts are recorded in the table of runs.
+cells, and the netlist of the frozen RTL holds 83,276. The excess over the
+estimate lies in the parameter registers and in the partial-product registers
+of about forty two-stage multipliers.
+
+The planned size is therefore the measured count of the frozen netlist,
+83,276 cells, and the estimate of 38,000 is no longer used. The locked limits
+keep the cells setting of 76,000 that the first estimate gave the sign-off
+size check (twice 38,000), and it is not changed. That setting is the base of
+the size check and not a ceiling on the design, and the check allows 1.5
+times it, buffers and ties aside. The figures are given below.
+
+================================ ========= ====================================
+Figure                           Cells     Source
+================================ ========= ====================================
+First estimate                   38,000    The plan, replaced by the planned
+                                           size below
+Planned size                     83,276    Netlist of the frozen RTL, every
+                                           cell (R10)
+Cells setting of the size check  76,000    Locked limits, twice the first
+                                           estimate, unchanged
+Size check bound                 114,000   1.5 times the setting
+Size check count                 82,590    Netlist of the frozen RTL, buffers
+                                           and ties aside (R10)
+================================ ========= ====================================
+
+The measured cell counts of every run are recorded in the table of runs.
 
 RTL freeze
 ==========

@@ -144,14 +144,23 @@ name   = ["*/addr0", "*/addr1", "*/wmask0"]
 reason = "the SRAM views limit address and mask pins to a 0.04 ns transition that no kit cell drives; the SDC's data limit holds there instead, and the figure rests on typical-only views"
 
 #==============================================================================
-# Registers that synthesis joins
+# Registers the rtl check cannot pair by name
 #==============================================================================
-# Synthesis joins equal pipeline flags and counters, so these modules' registers
-# have no partner by name; the equivalence proof covers them, and the rtl check
-# falls back on random runs for what they feed.
+# Synthesis joins no register, as its register record shows. These unpacked
+# arrays keep their RTL names in the netlist (orifice_count[9][4],
+# valid_pipe[13]), but the rtl check numbers their bits otherwise
+# (orifice_count[49], valid_pipe[10]). Without this entry it pairs them wrongly
+# or not at all, and fails on 378 registers.
 [[retimed]]
-registers = ["g_pipe[0].u_orifice_pipe.*", "g_pipe[1].u_orifice_pipe.*", "u_volume_unit.*", "u_config_tables.*", "u_frame_sequencer.*", "u_table_access.*"]
-reason    = "synthesis joins equal registers in these modules; the equivalence proof of the netlist against the RTL passes"
+registers = ["u_volume_unit.orifice_count", "u_volume_unit.remaining", "u_frame_sequencer.pipe_timer",
+             "g_pipe[0].u_orifice_pipe.valid_pipe", "g_pipe[0].u_orifice_pipe.blocked_pipe",
+             "g_pipe[0].u_orifice_pipe.forward_pipe", "g_pipe[0].u_orifice_pipe.laminar_pipe",
+             "g_pipe[0].u_orifice_pipe.shift_g_pipe",
+             "g_pipe[1].u_orifice_pipe.valid_pipe", "g_pipe[1].u_orifice_pipe.blocked_pipe",
+             "g_pipe[1].u_orifice_pipe.forward_pipe", "g_pipe[1].u_orifice_pipe.laminar_pipe",
+             "g_pipe[1].u_orifice_pipe.shift_g_pipe",
+             "u_config_tables.one_way", "u_config_tables.report", "u_config_tables.enable"]
+reason    = "unpacked arrays whose bits the rtl check numbers unlike the netlist; synthesis keeps each bit under its RTL name, and the equivalence proof of the netlist against the RTL passes"
 
 #==============================================================================
 # Power
