@@ -8,46 +8,155 @@ The hydraulic model engine is delivered as one hardened block,
 ``hydraulic_engine``, for the plant-model ASIC's top. This document says what
 the top must provide and what it receives. Ports, registers and reset
 behaviour are given in the document Hydraulic model engine: ports and
-registers.
+registers. The figures below come from the routed layout of run R10, and
+those of the final run will replace them when the same make targets are run
+on its layout.
 
 Placement in the chip
 =====================
 
-The block is a 3:2 rectangle with its long sides west and east, 1,676 x
-2,514 um (die_area_um2 = 4,213,464), the outline frozen with the RTL. Its west edge faces the crank model, its
-east edge the combustion model and its south edge the signal-emulation block
-and the APB fabric. The pin order of each edge is written in the layout
-scripts (flow/pin_order.tcl) and is the same list that both neighbours place
-their pins from. The exact pin positions are written by the floorplan stage
-with every build.
+The block is a 3:2 rectangle with its long sides west and east, 1,676.00 x
+2,514.00 um (die_area_um2 = 4,213,464), the outline frozen with the RTL. It
+is placed in orientation N, with its origin at the south-west corner. Its
+west edge faces the crank model, its east edge the combustion model and its
+south edge the signal-emulation block and the APB fabric. The north edge
+has no pins. Any other orientation turns the pins away from their
+neighbours.
 
-======== =================================================== ======================
-Edge     Ports                                               Layer
-======== =================================================== ======================
-West     crank_*, clk and rst_n at mid-height                met3
-East     combustion_*, 193 pins south of the second SRAM row met3
-South    sensor_pressure, APB, pclk, presetn, scan ports     met2 and met4
-======== =================================================== ======================
+The signal pins stand on the platform's routing tracks (met2 every 0.46 um,
+met3 every 0.68 um, met4 every 0.92 um). They stay on the top's tracks of the
+same platform when the block's origin lies on a multiple of 0.92 um in x and
+0.68 um in y.
+
+Pins and pin order
+==================
+
+Pin groups
+----------
+
+The pins of each edge are listed below for run R10. Spans are measured along
+the edge, from the south end on the west and east edges and from the west
+end on the south edge.
+
+======== ====== ===================== ==== ========== ============== ==========================================
+Edge     Layer  Span (um)             Pins Mean pitch Pin size (um)  Ports
+                                           (um)
+======== ====== ===================== ==== ========== ============== ==========================================
+West     met3   1,089.70 to 1,222.30  34   4.02       0.30 x 0.80    crank_metering, crank_injector,
+                                                                     crank_angle, crank_ready, crank_valid
+West     met3   1,252.22 and 1,258.34 2    6.12       0.30 x 0.80    clk, rst_n
+East     met3   239.70 to 1,439.90    193  6.25       0.30 x 0.80    combustion_event, combustion_lift_0..3,
+                                                                     combustion_rail_pressure,
+                                                                     combustion_rate_0..3, combustion_valid
+South    met2,  1,110.21 to 1,639.90  128  4.17       0.14 x 0.49    scan_en, test_mode, scan_in, scan_out,
+         met4                                         (met2),        sensor_pressure, pclk, presetn, APB
+                                                      0.30 x 0.80
+                                                      (met4)
+======== ====== ===================== ==== ========== ============== ==========================================
+
+Pin sizes are given as width along the edge by depth into the block. Each
+pin is centred on a track, so the pitch between neighbours varies by a track
+about the mean. On the south edge met2 and met4 are taken in turn.
+
+Pin order files
+---------------
+
+``make views`` writes the pin order of each edge from the routed database,
+one file an edge, and compares it with the committed files doc/pins/west.csv,
+doc/pins/east.csv and doc/pins/south.csv. Each file begins with a line that
+names its generator (flow/views.tcl) and then lists every pin in order along
+the edge with the columns below.
+
+============ ==================================================================
+Column       Content
+============ ==================================================================
+pin          Port name, one line a bit
+direction    input or output, seen from the engine
+layer        Pin layer
+offset_um    Centre of the pin along the edge, from the south end (west and
+             east edges) or the west end (south edge)
+width_um     Extent of the pin along the edge
+============ ==================================================================
+
+Each neighbour places its facing pins from the file of the shared edge. The
+crank model takes west.csv for its east edge and the combustion model takes
+east.csv for its west edge, and both add to each offset the height of the
+block's south edge above their own origin. The signal-emulation block takes
+the sensor_pressure lines of south.csv and the APB fabric the APB lines, and
+both add the distance of the block's west edge from their own origin.
+
+The comparison fails ``make views`` when the fresh order differs from the
+committed one, and it prints every pin that was added, removed or moved.
+The neighbours build from the committed files, so a moved pin must never
+reach them unnoticed. After a deliberate change, ``make pins-update`` copies
+the fresh files over the committed ones, which are then committed with the
+change and sent to both neighbours. On the layout of run R10 the fresh files
+equal the committed ones (36 west, 193 east and 128 south pins).
 
 Power
 =====
 
-The block's supply pins are its met5 straps, VPWR and VGND, which the chip's
-met5 joins. Signals use met1 to met4 only, so the top may route over the
-block on met5 alone. The block is one level, and its own static drop must
-stay within the 3% of the specification. A chip that adds a level above it
-must share that figure out between the levels, since the drops add.
+The block's supply pins are its met5 straps, VPWR and VGND, horizontal and
+1.60 um wide across the whole die. The pitch and heights of the strap
+centres are given below, for k = 0 to 91.
+
+====== ======= =============== ========================= ==========================
+Pin    USE     Straps          Centre (um)               Pin shapes
+====== ======= =============== ========================= ==========================
+VGND   GROUND  92              y = 19.04 + 27.2 k        Whole strap, and 1.6 um at
+                                                         each end
+VPWR   POWER   92              y = 32.64 + 27.2 k        Whole strap, and 1.6 um at
+                                                         each end
+====== ======= =============== ========================= ==========================
+
+The abstract closes every layer up to met5 over the whole die, met5 with the
+straps on it, so the top cannot route across the block. It joins each strap
+at its west or east end with met5 at the same height. Signals inside the
+block use met1 to met4 only.
+
+The specification allows a static drop of 3% on each rail for the block as
+one level. In a chip that adds a level above it, that figure must be shared
+out between the levels, because the drops add. The top's own grid and the
+block's grid together must stay within it. The sign-off of run R10 read
+0.842 mV (0.047%) with the block fed at every met5 pin and 111.78 mW at the
+typical corner under the bench's workload. Both figures are estimates,
+because the SRAMs' power comes from their typical-only views, and the feed
+at every pin leaves the top's own drop out.
 
 Clocks and timing budgets
 =========================
 
-clk (80 MHz) enters at the west edge and pclk (50 MHz) at the south edge, and
-the two are asynchronous. Port delays are counted from the mean clock
-arrival at the block's registers, so the top balances its own registers to
-the block's insertion delay, which the block holds at 3.5 ns or less at the
-slow corner (3.386 ns at most on the routed layout of run R10, with 0.549 ns
-of skew). The budgets below are those the neighbours must meet outside
-the block.
+Insertion delay
+---------------
+
+clk (80 MHz) enters at the west edge and pclk (50 MHz) at the south edge,
+and the two are asynchronous. Port delays are counted from the mean clock
+arrival at the block's registers, so the top clocks its registers that talk
+to the block at the block's clock pin plus the mean arrival below. The
+figures of run R10 are given below in ns, with the long-life derates. The
+sign-off command reads its own extraction, and the views and the timing
+reports read the flow's, which makes clk about 0.13 ns later at ss.
+
+====== ============ ================ ================ ============ ============
+Clock  Corner       Mean, sign-off   Mean, views      Earliest     Latest
+====== ============ ================ ================ ============ ============
+clk    ss_100C_1v60 2.722            2.856            2.472        3.386
+clk    ff_n40C_1v95 1.035            1.048            0.861        1.252
+pclk   ss_100C_1v60 0.705            0.730            0.674        0.785
+pclk   ff_n40C_1v95 0.280            0.285            0.263        0.307
+====== ============ ================ ================ ============ ============
+
+Earliest and latest are the early and late arrivals at the register clock
+pins in the record Timing reports of run R10, with the sign-off driver on the
+clock pins. The timing models' clock-tree arcs give the arrivals without a
+driver, 2.393 to 3.303 ns for clk at ss_100C_1v60.
+
+Port budgets
+------------
+
+The budgets below are those the neighbours must meet outside the block,
+counted from the mean arrival. They are the specification's, and apply in
+both modes.
 
 ================================== ============ ============ =====================
 Ports                              Clock        Budget       Direction
@@ -58,25 +167,191 @@ combustion_*, crank_ready          clk          6.25 ns      output delay
 sensor_pressure                    clk          5.0 ns       output delay
 APB inputs                         pclk         8.0 ns       input delay
 prdata, pready, pslverr            pclk         8.0 ns       output delay
+scan_in[6:0], scan_out[6:0]        clk          5.0 ns       func; 20.0 ns in shift
+scan_in[7], scan_out[7]            pclk         8.0 ns       func; 20.0 ns in shift
 ================================== ============ ============ =====================
 
-Every output is driven from a register. In scan shift mode both clocks run
-at 20 MHz, scan_en and test_mode are 1, and chain 7 shifts on pclk.
+Every output is driven from a register. Each output was timed with a load of
+10 fF and each input with a sky130_fd_sc_hd__buf_4 driver. The hand-off
+constraints and timing models leave the drivers out, so the top supplies its
+own. Every input pin accepts a transition of up to 0.8 ns.
+
+Resets
+======
+
+rst_n resets the clk domain and presetn the pclk domain. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain, and reaches the other domain through a second synchronizer. The top
+must hold each reset low for at least 160 ns, and needs no timing relation
+between a reset and either clock in functional operation.
+
+The table below gives the reset pins and the delay from each pin to the
+registers it clears, which the constraints bound to one clk period of the
+mode.
+
+======= ===== ====================== ============== =============== ===============
+Pin     Edge  Position (um)          Minimum low    Delay, func     Delay, shift
+======= ===== ====================== ============== =============== ===============
+rst_n   West  y = 1,258.34, met3     160 ns         at most 6.26 ns at most 15.42 ns
+presetn South x = 1,258.10, met4     160 ns         at most 6.26 ns at most 15.42 ns
+======= ===== ====================== ============== =============== ===============
+
+The delays are the worst of both pins at ss_100C_1v60 (run R10), against
+bounds of 12.5 ns in func and 50 ns in shift. In test mode the synchronizers
+are bypassed, so the tester must change the resets only while both clocks
+are stopped.
+
+Test modes and scan
+===================
+
+The constraints time two modes. In ``func`` scan_en and test_mode are 0. In
+``shift`` both are 1 and both clocks run at 20 MHz. The top drives scan_en
+and test_mode from its test controller and holds them at 0 in functional
+operation. scan_en reaches every scan flip-flop through the block's own
+buffer tree and loads its pin with 0.025 pF, and test_mode loads its pin
+with 0.015 pF (timing model of run R10 at ss_100C_1v60). Both are held
+constant in each mode, so their change between shift and capture is not
+timed by the block and must be timed by the top's test constraints.
+
+The scan chains of run R10 are listed below. Each chain holds one clock
+domain, so no lockup latch is needed.
+
+======= ====== ============== =============================
+Chain   Clock  Flip-flops     Ports
+======= ====== ============== =============================
+0 to 6  clk    1,818 or 1,819 scan_in[k], scan_out[k]
+7       pclk   99             scan_in[7], scan_out[7]
+======= ====== ============== =============================
+
+Chains 0 to 6 hold 12,729 flip-flops in all. Shifting the longest chain
+through takes 1,819 cycles of clk. Scan shift through all eight chains of
+the routed netlist of run R10 passes the project's own check.
 
 Hand-off views
 ==============
 
-The block is handed over with the routed database and GDS, a LEF abstract,
-Liberty timing views for ss_100C_1v60 and ff_n40C_1v95 with the
-long-life derates, the netlist, the SPEF of each corner, and the
-SDC of each mode. The timing views are written from an SDC without the
-driving cells, so that the top supplies the real drivers. The SRAM macros
-have a typical-only Liberty view, so every timing figure that passes through
-them is an estimate.
+Views
+-----
 
-The flow writes them with `make views`. At the commit named in the README
-the block is not yet signed off, so the views describe a layout with open
-items (the README lists them).
+``make views`` builds the views below from the routed database into the
+views folder of the build (build/views). Nothing in it is edited by hand.
+
+=============================== ============================================ =======================================
+View                            File                                         Made by
+=============================== ============================================ =======================================
+Routed database                 hydraulic_engine.odb, and .def for tools     Copy of the last layout stage
+                                that do not read the layout tool's database
+GDS                             hydraulic_engine.gds                         Copy of the flow's GDS merge
+LEF abstract                    hydraulic_engine.lef                         flow/views.tcl, write_abstract_lef
+Netlist                         hydraulic_engine.v, with fill and tap cells  flow/views.tcl
+Parasitics                      hydraulic_engine_CORNER.spef, ss, tt and ff  flow/views.tcl, the kit's max, nom and
+                                                                             min rules with its via resistances
+Constraints                     hydraulic_engine_func.sdc,                   flow/view_constraints.tcl, one session
+                                hydraulic_engine_shift.sdc                   a mode
+Timing models                   hydraulic_engine_CORNER.lib, ss, tt and ff   flow/timing_view.tcl, one session a
+                                                                             corner; scripts/derate_model.py
+SRAM views                      macros/\*.lib, macros/\*.lef                 Copies of the run-time SRAM views the
+                                                                             block was built and timed with
+Pin order                       pins/west.csv, east.csv, south.csv           flow/views.tcl
+=============================== ============================================ =======================================
+
+The block's own SRAM views differ from the kit's. The Liberty copy drops the
+0.04 ns pin transition limit that no cell meets, and the LEF copy gives each
+input a gate area for antenna repair. A top that times the netlist flat must
+read these copies.
+
+Timing models
+-------------
+
+Each corner's model is written in a session that loads that corner alone,
+since with several corners loaded a fast model takes the slow corner's
+clock-to-output and hides hold misses at the top. The models stand for the
+``func`` mode. Shift timing at the top needs the netlist, the parasitics and
+the shift constraints.
+
+The slow and fast models carry the long-life derates. The layout tool
+writes the setup and hold arcs from derated timing, but the clock-to-output
+and clock-tree arcs without any derate, so make multiplies those by the
+grade's cell derates (1.092 late, 0.950 early) with scripts/derate_model.py.
+The typical model is nominal. The top must therefore not derate the block's
+model cell again, and sets ``set_timing_derate -cell_delay 1.0`` on it when
+its own grade covers every cell.
+
+The clk model of run R10 gives a minimum period of 12.28 ns at ss_100C_1v60
+(clock uncertainty included), 0.22 ns under the period, and pulse widths of at
+least 1.95 ns high and 1.48 ns low. The model gives each reset a setup arc
+against its own clock (0.034 ns for rst_n and -0.564 ns for presetn at ss).
+The resets remain asynchronous to the top's clocks (section Resets). The
+layout tool leaves exceptions with -through or -to out of a model. Those of
+the block bound the clock crossings inside it, and the models hold no arc
+between a port and the other clock, so no arc is affected.
+
+Comparison with the block's own timing
+--------------------------------------
+
+``make views`` compares every model with the timing of the routed block in
+the session that wrote it, with the same parasitics and constraints, at
+ideal input transitions and the 10 fF output load. Input setup and hold
+equal the block's to the picosecond. Clock-to-output and clock-tree arcs
+differ by at most 0.8%, because the grade derates wires by 1.05 and not by
+the cell derate, and because an output's delay is interpolated between the
+first two loads of its table. No difference exceeds 2%, and no port path
+passes an SRAM.
+
+.. include:: generated/model_timing.rst
+
+Constraints
+-----------
+
+The hand-off SDC of each mode is written from the block's constraints as
+the timer holds them after the clock tree, with the port drivers left out.
+It names every reference pin of the mean clock arrival and sources nothing,
+so a top reads it without the sign-off installation. The reference pins are
+register clock pins inside the block, so the file serves flat timing of the
+netlist or timing of the block alone.
+
+Checks
+------
+
+``make views`` runs the checks below on the views it writes and stops on
+any failure. ``make views-bad-input`` runs each of them on a spoiled copy
+(a moved pin, a missing pin file, a missing strap, a moved signal pin, a
+supply pin turned signal, an SDC that sources the sign-off helper and one
+with an unknown command) and passes only if every one fails.
+
+============================ ================================================== ==========================================
+Check                        Rule                                               Run R10
+============================ ================================================== ==========================================
+Abstract against the DEF     Outline equals the die; every signal pin with its  5 of 5 items pass; 357 signal pins,
+(scripts/abstract_check.py)  direction, layer and shape at the die edge;        92 straps a rail
+                             VPWR and VGND power and ground pins whose met5
+                             shapes are the DEF's met5 straps
+Abstract read by OpenROAD    BLOCK of the die's size, 357 signal pins, VPWR     3 of 3 items pass
+(scripts/abstract_read.tcl)  and VGND on met5 only
+SDC read alone               No sourced file, path or environment variable;     func: setup +0.217 ns, hold +0.387 ns;
+(scripts/sdc_check.tcl)      read in OpenROAD with the kit's cells and the      shift: setup +20.681 ns, hold +0.387 ns
+                             views only; both clocks; timed at ss_100C_1v60
+Pin order                    Fresh files equal the committed ones               equal
+(scripts/pin_order_check.py)
+============================ ================================================== ==========================================
+
+Running the views
+-----------------
+
+In the build that made the layout, ``make views`` and ``make timing-reports``
+need nothing else. ``VIEW_RUN=Rnn`` names the run in the generated documents
+and defaults to the last row of the table of runs. In a copy of a build, the
+content stamps still name the folder of the original build, so make is given
+the routed results as old:
+``make BUILD=COPY -o COPY/pd/final.odb -o COPY/pd/final.def -o COPY/pd/final.gds views``.
+On 4 threads the views of run R10 took 1 min 44 s from an empty views
+folder and the timing reports 36 s.
+
+``make timing-reports`` writes the setup paths at ss_100C_1v60 and the hold
+paths at ss_100C_1v60 and ff_n40C_1v95 of each mode, by path group, with a
+summary of insertion delay, skew and the largest transitions, into
+reports/ in the views folder. Short excerpts are kept in the record Timing
+reports of run R10.
 
 Software
 ========
@@ -87,3 +362,30 @@ from the crank model at up to one every 80 cycles. An access to a table or
 parameter register while the engine runs ends with pslverr and has no
 effect. The memories keep their contents through either reset, but the
 parameter registers are cleared by rst_n and must be loaded again.
+
+Open items
+==========
+
+The items below are open on the layout of run R10.
+
+- Clock transitions above the limit. The timing reports of run R10 show 44
+  pins of the clk trunk (root and hub outputs, hub and sector inputs)
+  between 0.503 and 0.634 ns at ss_100C_1v60, above the specification's
+  0.5 ns on clock nets. With the sign-off command's parasitics the same timer reads 33 pins
+  up to 0.602 ns. The sign-off command passes them because its timer holds
+  clock pins to the 0.8 ns data limit, and the project's clock check measures
+  no transition. The fast corner has none.
+- Clock trunk rule. 38 of 1,149 trunk nets keep a few microns of wire off
+  met3 and met4 or at the default width near pins, which the project's own
+  check fails, so the block is not done although sign-off passes.
+- Parasitics of the views. The flow's extraction, from which the SPEF files
+  and models are written, reads slower than the sign-off command's. The
+  worst clk setup slack at ss_100C_1v60 is +0.216 ns with it and +0.446 ns
+  at sign-off, and the mean clk arrival 2.856 ns against 2.722 ns. A top that
+  times the block flat with these files is pessimistic by that much.
+- SRAM views. The SRAMs have typical-only views, derated by 1.144 and 0.900.
+  Every figure of a path through an SRAM is an estimate, among them the
+  block's worst clk setup path in shift and the power and IR figures above.
+  The records mark such paths.
+- Test control timing. The change of scan_en and test_mode between shift and
+  capture is not timed by the block (section Test modes and scan).

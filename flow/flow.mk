@@ -67,7 +67,7 @@ GLOBAL_ROUTE_IN := flow/global_route.tcl $(CLOSING_IN) $(PD_DIR)/7_cts.odb
 DETAIL_ROUTE_IN := flow/detail_route.tcl $(CLOSING_IN) $(PD_DIR)/8_global_route.odb
 ECO_IN          := flow/eco.tcl flow/clock_tree.tcl $(CLOSING_IN) $(PD_DIR)/9_detail_route.odb
 GDS_IN          := flow/merge_gds.py $(PD_VIEWS) $(PD_DIR)/final.def
-VIEWS_IN        := flow/views.tcl flow/timing_view.tcl $(CLOSING_IN) $(PD_DIR)/final.odb
+VIEWS_IN        := flow/views.tcl flow/view_settings.tcl $(CLOSING_IN) $(PD_DIR)/final.odb
 PICTURE_IN      := flow/picture.tcl $(PD_VIEWS) $(PD_DIR)/6_detail_place.def
 ROUTED_PICTURE_IN := flow/picture.tcl $(PD_VIEWS) $(PD_DIR)/final.def
 
@@ -131,32 +131,7 @@ $(PD_DIR)/final.gds: $(PD_DIR)/stamps/gds.sum
 #------------------------------------------------------------------------------
 # Hand-off views
 #------------------------------------------------------------------------------
-# Abstract, netlist, parasitics and constraints in one session, and a timing
-# model of each corner in a session of its own, from the constraints without
-# the port drivers
-VIEWS_DIR   ?= $(or $(BUILD),build)/views
-VIEW_TOP    := $(or $(TOP),hydraulic_engine)
-VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
-VIEWS       := $(VIEWS_DIR)/$(VIEW_TOP).lef $(VIEWS_DIR)/$(VIEW_TOP).v $(VIEWS_DIR)/$(VIEW_TOP).sdc \
-               $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_TOP)_$(corner).spef $(VIEWS_DIR)/$(VIEW_TOP)_$(corner).lib)
-VIEWS_ENV    = $(PD_ENV) PD_VIEWS_DIR=$(VIEWS_DIR)
-
-$(filter-out %.lib,$(VIEWS)) &: $(PD_DIR)/stamps/views.sum
-	@mkdir -p $(VIEWS_DIR)
-	@echo "layout views"
-	@$(VIEWS_ENV) $(PNR) $(PNR_FLAGS) flow/views.tcl < /dev/null > $(PD_DIR)/logs/views.log 2>&1 \
-	    || { tail -n 40 $(PD_DIR)/logs/views.log; exit 1; }
-
-$(VIEWS_DIR)/constraints/func.sdc: $(PD_CONSTRAINTS)
-	@mkdir -p $(@D)
-	cp constraints/func.sdc constraints/grade.tcl $(@D)/
-	sed '/^set_driving_cell /d' constraints/clocks.tcl > $(@D)/clocks.tcl
-	! grep -q set_driving_cell $(@D)/clocks.tcl $(@D)/func.sdc
-
-$(VIEWS_DIR)/$(VIEW_TOP)_%.lib: $(VIEWS_DIR)/$(VIEW_TOP)_%.spef $(VIEWS_DIR)/constraints/func.sdc
-	@echo "layout timing view $*"
-	@$(VIEWS_ENV) PD_VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) flow/timing_view.tcl < /dev/null > $(PD_DIR)/logs/timing_view_$*.log 2>&1 \
-	    || { tail -n 40 $(PD_DIR)/logs/timing_view_$*.log; exit 1; }
+include flow/views.mk
 
 #------------------------------------------------------------------------------
 # Pictures
