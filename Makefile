@@ -253,13 +253,15 @@ signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY)
 
 # The whole sign-off, then the project's own checks on the routed netlist
-# and database; every step runs, and any failure fails the target
+# and database, and the floorplan and scan targets on the placed design of
+# the same run; every step runs, and any failure fails the target
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PD_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory four-state-netlist FOUR_STATE_NETLIST=$(PD_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory floorplan_check || status=1; \
 	exit $$status
 
 # Hand-off views for chip integration, as the flow lists them

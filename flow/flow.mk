@@ -10,6 +10,7 @@ PD_RUN      = $(PD_ENV) $(PNR) $(PNR_FLAGS)
 OPENROAD   ?= openroad
 KLAYOUT    ?= klayout
 PYTHON     ?= python3
+CONGESTION_TITLE ?= global route
 
 PD_STAGES      := floorplan pdn scan_swap global_place scan_stitch detail_place \
                   cts global_route detail_route eco
@@ -19,7 +20,7 @@ PD_CONSTRAINTS := $(PD_SDC) $(filter-out $(PD_SDC),$(wildcard constraints/*.tcl 
 PLACED_DEF     := $(PD_DIR)/6_detail_place.def
 PLACED_NETLIST := $(PD_DIR)/6_detail_place.v
 
-.PHONY: $(PD_STAGES) place route gds picture floorplan_check FORCE
+.PHONY: $(PD_STAGES) place route gds picture congestion-map floorplan_check FORCE
 FORCE:
 place: detail_place
 route: eco
@@ -147,6 +148,15 @@ $(PD_DIR)/routed.png: $(PD_DIR)/stamps/routed_picture.sum
 	@echo "layout picture, routed"
 	@QT_QPA_PLATFORM=offscreen PD_PICTURE=routed $(PD_ENV) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PD_DIR)/logs/routed_picture.log 2>&1 \
 	    || { tail -n 40 $(PD_DIR)/logs/routed_picture.log; exit 1; }
+
+# Gcell edges over capacity in the last global route, over the SRAMs, as
+# SVG and PNG
+congestion-map: $(PD_DIR)/congestion.png
+$(PD_DIR)/congestion.png: $(PD_DIR)/8_global_route.def $(PD_DIR)/reports/global_route_congestion.rpt scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --def $(PD_DIR)/8_global_route.def \
+	    --lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+	    --report $(PD_DIR)/reports/global_route_congestion.rpt --title "$(CONGESTION_TITLE)" --output $(PD_DIR)/congestion.svg
+	convert $(PD_DIR)/congestion.svg $@
 
 # Floorplan and scan targets on the placed design
 floorplan_check: $(PLACED_DEF) $(PD_DIR)/scan_chains.txt

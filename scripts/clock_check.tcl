@@ -12,9 +12,14 @@ set skew_limit_ns       0.6
 # both its ends lie this close to one pin of the net (um).
 set pin_reach_um        1.5
 
+# Clock-net transition of the specification, section Constraints. OpenSTA
+# applies no -clock_path limit, so the SDC's limit is read here on every pin.
+set transition_limit_ns 0.5
+
 # Overrides, for showing the check fail on a wrong limit
-if {[info exists ::env(CLOCK_INSERTION_LIMIT_NS)]} { set insertion_limit_ns $::env(CLOCK_INSERTION_LIMIT_NS) }
-if {[info exists ::env(CLOCK_SKEW_LIMIT_NS)]}      { set skew_limit_ns $::env(CLOCK_SKEW_LIMIT_NS) }
+if {[info exists ::env(CLOCK_INSERTION_LIMIT_NS)]}  { set insertion_limit_ns $::env(CLOCK_INSERTION_LIMIT_NS) }
+if {[info exists ::env(CLOCK_SKEW_LIMIT_NS)]}       { set skew_limit_ns $::env(CLOCK_SKEW_LIMIT_NS) }
+if {[info exists ::env(CLOCK_TRANSITION_LIMIT_NS)]} { set transition_limit_ns $::env(CLOCK_TRANSITION_LIMIT_NS) }
 
 set failures 0
 proc verdict {passed label text} {
@@ -193,6 +198,33 @@ foreach clock [lsort [dict keys $latest]] {
     detail "earliest sink $early_pin"
 }
 if {![dict size $latest]} { verdict 0 "insertion delay" "no sink has an arrival time" }
+
+#------------------------------------------------------------------------------
+# Transition at the slow corner
+#------------------------------------------------------------------------------
+set worst_slew 0.0
+set worst_pin  ""
+set slow_pins  0
+set read_pins  0
+set unread     {}
+foreach net [concat $trunk_nets $leaf_nets] {
+    foreach iterm [$net getITerms] {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set slew [get_property [get_pins $name] slew_max]
+        if {$slew eq "" || ![string is double -strict $slew]} {
+            lappend unread $name
+            continue
+        }
+        incr read_pins
+        if {$slew > $transition_limit_ns} { incr slow_pins }
+        if {$slew > $worst_slew} { set worst_slew $slew; set worst_pin $name }
+    }
+}
+verdict [expr {$worst_slew <= $transition_limit_ns && $read_pins > 0 && [llength $unread] == 0}] "clock transition" \
+    [format "%.3f ns worst of %d pins, %d over the %.2f ns limit, %d without a transition" \
+        $worst_slew $read_pins $slow_pins $transition_limit_ns [llength $unread]]
+detail "worst pin $worst_pin"
+foreach name [lrange $unread 0 4] { detail "no transition: $name" }
 
 #------------------------------------------------------------------------------
 # Trunk rule
