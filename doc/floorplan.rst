@@ -207,35 +207,43 @@ registers, several of them spread over the whole die. A tree behind each
 gate would cross the die after the gate, and the tree builder of the flow,
 which balances the gates against each other, reached 5.9 ns of insertion
 delay in run R07. The flow therefore builds the clk tree itself
-(flow/clock_tree.tcl), with copies of the clock gates in the regions:
+(flow/clock_tree.tcl), with copies of the clock gates as its leaves:
 
 ===================== ============================== ==========================================
 Level                 Cell                           Place and load
 ===================== ============================== ==========================================
-Head                  clkbuf_16                      At the clk pin, one load on the port
-Roots                 inv_16                         At the clk pin; each drives a trunk east
-                                                     along band Q to the hubs
-Hubs                  inv_16                         Together at the middle of the core, in band
-                                                     Q; each drives a spine to its sectors
+Head                  clkbuf_16                      At the clk pin, one load on the port;
+                                                     drives the trunk east along band Q
+Roots                 inv_16                         Halfway between the clk pin and the hubs;
+                                                     each drives a trunk on to its hubs
+Hubs                  inv_16, made smaller to        In a row across the middle of the core,
+                      balance                        14 um apart; each drives a spine to its
+                                                     sectors
 Sectors, regions      inv_16, made smaller to        Among their loads, found by halving
                       balance
-Groups                sdlclkp_4 copies of a gate,    At most four leaves of one gate, or of the
-                      or clkbuf_16                   ungated sinks, within 160 um
-Leaves                clkbuf_16 to clkbuf_1          At most 32 sinks of one group within 120 um
-                                                     and 0.07 pF, so that clock pins see sharp
-                                                     edges
+Leaves                sdlclkp_4 copies of a gate,    At most 16 sinks of one gate, or of the
+                      or clkbuf_16 for the ungated   ungated sinks, within 100 um and 32 fF,
+                      sinks, made smaller to balance so that clock pins see sharp edges
 ===================== ============================== ==========================================
 
 Every path from the port passes the same levels, four of them inverting. A
 gate's copies share its enable and test enable, and the gate itself drives
-the first of its groups, so every register keeps the gate of the RTL as the
-function of its clock. A balance pass then reads the arrivals on placement
-wires, level by level from the top, makes the early drivers smaller and puts
-a delay cell in front of a branch still early by more than 0.12 ns. The ECO
-stage reads the arrivals on extracted wires and, where they spread more than
-0.55 ns, makes the leaves of the latest sinks larger and puts delay cells in
-front of the leaves of the earliest. pclk, with 99 registers near its port,
-keeps the tree builder's tree.
+the first of its leaves, so every register keeps the gate of the RTL as the
+function of its clock. The roots stand halfway so that no trunk of the head
+or a root is much longer than 400 um; with the roots at the clk pin, as in
+run R10, each root's trunk ran over 800 um.
+
+A balance pass reads the arrivals on placement wires, level by level from the
+top, and slows each early driver along its chain of sizes as far as the
+transition at the far pins of its net allows. A sector or region still early
+by more than 0.12 ns gets a delay cell in front, placed 25 um from the cell
+and from its driver so that both joins rise to the trunk layers; placed
+beside the cell, as in run R10, the router joined the two pins on met1 and
+met2. The ECO stage reads the arrivals on extracted wires and, where they
+spread more than 0.55 ns, makes the leaves of the latest sinks faster, slows
+the leaves of the earliest along their chain, and gives a region or a leaf
+whose sinks all stay early a delay cell placed in the same way. pclk, with 99
+registers near its port, keeps the tree builder's tree.
 
 Every net above the leaves has the trunk rule, double width and double
 spacing on met3 and met4, and the router holds it on those layers. The

@@ -6,21 +6,25 @@
 # die. A tree behind each gate would have to cross the die after the gate, so
 # the gates are copied into the regions instead, and one tree serves them all:
 #
-#   clk port - head - roots - hubs - sectors - regions - groups - leaves - sinks
+#   clk port - head - roots - hubs - sectors - regions - leaves - sinks
 #
-# A leaf buffer drives the registers of one gate, or the registers and SRAM
-# clock pins on the port's own net, inside a small span, so that the clock
-# pins see sharp edges. A group drives a few leaves of one gate nearby: a
-# copy of that gate, with its enable and test enable, or a buffer for the
-# ungated sinks. The region, sector, hub and root levels are inverters, four
-# in every path, and carry the clock over the die on the trunk layers: the
-# roots stand at the port and each drives a trunk east along band Q to the
-# hubs, which stand together at the middle of the core; the head, a buffer at
-# the port, drives the roots. Every other level is found by halving its items
-# along the longer side of their box until a group fits the level's count,
-# span and load, and its driver stands at the middle of its loads. Every path
-# from the port to a sink passes the same levels; a balance pass then slows
-# the early branches (see Balance below).
+# A leaf drives the registers of one small span: a copy of their clock gate,
+# with its enable and test enable, or a buffer for the registers and SRAM
+# clock pins on the port's own net. The region, sector, hub and root levels
+# are inverters, four in every path, and carry the clock over the die on the
+# trunk layers. The head, a buffer at the port, drives the roots halfway
+# along band Q, and each root drives a trunk on to its hubs, which stand in a
+# row at the middle of the core. Every level below the hubs is found by
+# halving its items along the longer side of their box until a group fits
+# the level's count, span and load, and its driver stands at the middle of
+# its loads. Every path from the port to a sink passes the same levels; a
+# balance pass then slows the early branches (see Balance below).
+#
+# A branch that sizing cannot slow enough gets a delay cell in front of its
+# sector or region cell. The delay cell stands ct_delay_reach away from the
+# cell it delays and from that cell's driver: standing beside it, as in run
+# R10, the router joined the two pins on met1 and met2 or at the default
+# width, which the trunk rule forbids.
 #
 # The caller has the placed design open; ct_build_clk returns the new cells.
 
@@ -31,17 +35,22 @@ set ct_leaf_cell     sky130_fd_sc_hd__clkbuf_16
 set ct_gate_cell     sky130_fd_sc_hd__sdlclkp_4
 set ct_trunk_cell    sky130_fd_sc_hd__inv_16
 # Inverter levels among the loads, below the hubs; the head inverts too when
-# their count leaves the clock inverted at the groups
+# their count leaves the clock inverted at the leaves
 set ct_spread_levels [expr {[info exists ::env(CT_LEVELS)] ? $::env(CT_LEVELS) : {region sector}}]
 set ct_head_cell     [expr {[llength $ct_spread_levels] % 2 ? "sky130_fd_sc_hd__inv_16" : "sky130_fd_sc_hd__clkbuf_16"}]
 
+# A leaf's load keeps a gate copy's output edge under 0.22 ns at the slow
+# corner, about 0.13 ns at the typical one.
 set ct_levels [dict create \
-    leaf   {count 32 span 120 load 0.070} \
-    group  {count  4 span 160 load 0.060} \
+    leaf   {count 16 span 100 load 0.032} \
     region {count 16 span 420 load 0.200} \
     sector {count  8 span 900 load 0.260} \
     hub    {count  4 span 2600 load 0.340} \
     root   {count  8 span 2600 load 0.360}]
+
+# Hubs stand this far apart in their row, so that the roots' trunks reach
+# each hub's input from met3 and met4 without crowding its neighbours' pins
+set ct_hub_pitch 14.0
 
 # Wire capacitance (pF/um) that the estimate of a group's load assumes: the
 # mean of met3 and met4 at the trunk rule, a little over the default width's.
@@ -277,26 +286,21 @@ proc ct_build_clk {port_name} {
         }
     }
 
-    # Leaves and groups, gate by gate. Leaf buffers drive the sinks; a group
-    # drives a few leaves of one gate: the gate itself on its own net, copies
-    # of it with the same enable and test enable, or, for the ungated sinks,
-    # a buffer.
-    set group_drivers {}
-    set group_index 0
+    # Leaves, gate by gate: a copy of the gate for each small span of its
+    # registers (the gate itself for the first), with the same enable and
+    # test enable, or a buffer for each span of the ungated sinks
+    set leaves {}
     foreach key [dict keys $groups] {
-        set leaves [ct_level [ct_groups [dict get $groups $key] leaf] $::ct_leaf_cell clk_leaf_g$group_index]
-        incr group_index
-        set clusters [ct_groups [lmap leaf $leaves { ct_cell_item $leaf }] group]
+        set clusters [ct_groups [dict get $groups $key] leaf]
         if {$key eq ""} {
-            lappend group_drivers {*}[ct_level $clusters $::ct_leaf_cell clk_group]
+            lappend leaves {*}[ct_level $clusters $::ct_leaf_cell clk_leaf]
             continue
         }
         set gate [$::ct_block findInst $key]
-        set gclk_net [[$gate findITerm GCLK] getNet]
+        set gclk_net   [[$gate findITerm GCLK] getNet]
         set enable_net [[$gate findITerm GATE] getNet]
         set test_net   [[$gate findITerm SCE] getNet]
-        set master_name $::ct_gate_cell
-        $gate swapMaster [[ord::get_db] findMaster $master_name]
+        $gate swapMaster [[ord::get_db] findMaster $::ct_gate_cell]
         set index 0
         foreach cluster $clusters {
             lassign [ct_centre $cluster] x y
@@ -306,26 +310,26 @@ proc ct_build_clk {port_name} {
                 lappend ::ct_new_cells $gate
                 set net $gclk_net
             } else {
-                set inst [ct_new_cell $master_name "${key}_copy_$index" $x $y]
+                set inst [ct_new_cell $::ct_gate_cell "${key}_copy_$index" $x $y]
                 set net  [ct_new_net "${key}_copy_${index}_gclk"]
                 [$inst findITerm GCLK] connect $net
                 [$inst findITerm GATE] connect $enable_net
                 [$inst findITerm SCE]  connect $test_net
             }
             foreach item $cluster {
-                set iterm [ct_input [lindex $item 0]]
+                set iterm [lindex $item 0]
                 $iterm disconnect
                 $iterm connect $net
             }
-            lappend group_drivers $inst
+            lappend leaves $inst
             incr index
         }
     }
 
-    # Region and sector levels stand among their loads. The hub level stands
-    # together at the middle of the core, in band Q, where the root's trunk
-    # from the port ends; each hub drives a spine to its sectors.
-    set items [lmap inst $group_drivers { ct_cell_item $inst }]
+    # Region and sector levels stand among their loads. The hubs stand in a
+    # row across the middle of the core, in band Q, where the roots' trunks
+    # from the port end; each hub drives a spine to its sectors.
+    set items [lmap inst $leaves { ct_cell_item $inst }]
     foreach {level} $::ct_spread_levels {
         set drivers [ct_level [ct_groups $items $level] $::ct_trunk_cell clk_$level]
         set items [lmap inst $drivers { ct_cell_item $inst }]
@@ -333,13 +337,17 @@ proc ct_build_clk {port_name} {
     lassign [ct_point_of_bterm $bterm] x y
     set hub_point [list [expr {($::ct_core_x0 + $::ct_core_x1) / 2}] $y]
     set drivers [ct_level [ct_groups $items hub $hub_point] $::ct_trunk_cell clk_hub $hub_point]
+    ct_row $drivers $hub_point $::ct_hub_pitch
     set items [lmap inst $drivers { ct_cell_item $inst }]
 
-    # The roots stand at the port, and each drives a trunk to the hub point;
-    # the head, a buffer at the port too, drives the roots and keeps the
-    # port's load to one pin
+    # The roots stand halfway between the port and the hubs, and each drives
+    # a trunk on to the hubs; the head, a buffer at the port, drives the
+    # roots and keeps the port's load to one pin. With the roots at the port,
+    # as in run R10, each trunk ran over 800 um and its far end passed the
+    # clock-net transition limit at the slow corner.
     set port_point [list $x $y]
-    set roots [ct_level [ct_groups $items root $port_point] $::ct_trunk_cell clk_root $port_point]
+    set root_point [list [expr {($x + [lindex $hub_point 0]) / 2}] $y]
+    set roots [ct_level [ct_groups $items root $root_point] $::ct_trunk_cell clk_root $root_point]
     set items [lmap inst $roots { ct_cell_item $inst }]
     set head [ct_level [list $items] $::ct_head_cell clk_head $port_point]
     [ct_input $head] connect $port_net
@@ -359,29 +367,72 @@ proc ct_point_of_bterm {bterm} {
     list [expr {max($x, $::ct_core_x0 + 5)}] [expr {min(max($y, $::ct_core_y0), $::ct_core_y1)}]
 }
 
+# Drivers in a row along x, centred on a point, each on the side of the
+# middle of its loads, so that the spines leave the row without crossing
+proc ct_row {drivers point pitch} {
+    lassign $point x y
+    set order {}
+    foreach inst $drivers {
+        set loads [lmap iterm [[[ct_output $inst] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? [lindex [ct_point $iterm] 0] : [continue]}
+        }]
+        lappend order [list $inst [expr {[tcl::mathop::+ {*}$loads] / [llength $loads]}]]
+    }
+    set first [expr {$x - 0.5 * $pitch * ([llength $drivers] - 1)}]
+    set index 0
+    foreach item [lsort -real -index 1 $order] {
+        ct_place [lindex $item 0] [expr {$first + $index * $pitch}] $y
+        incr index
+    }
+}
+
 #------------------------------------------------------------------------------
 # Balance
 #------------------------------------------------------------------------------
 # Branches with light loads run early. Level by level from the top, each cell
-# that drives its level's outputs earlier than the latest is made smaller, as
-# far as that brings it nearer the latest without passing it and keeps its
-# output edge within the level's slew. Timing is read on placement wires at
-# the slow corner, for the rising edge of the clock.
-set ct_sizes [dict create \
-    inv     {sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_6
-             sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_1} \
-    clkbuf  {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
-             sky130_fd_sc_hd__clkbuf_1} \
-    sdlclkp {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}]
-set ct_balance_slew [dict create hub 0.40 sector 0.35 region 0.30 group 0.30 leaf 0.17]
+# that drives its level's outputs earlier than the latest is made slower, one
+# step along its chain at a time, as far as that brings it nearer the latest
+# without passing it and keeps its output edge within the level's slew.
+# Timing is read on placement wires at the slow corner, for the rising edge
+# of the clock. A buffer leaf goes on from the smallest clock buffer to the
+# clock delay buffers, whose output stage is that of clkbuf_2.
+set ct_chains {
+    {sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_6
+     sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_1}
+    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+     sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
+    {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+}
+set ct_balance_slew [dict create hub 0.38 sector 0.38 region 0.33 leaf 0.20]
 set ct_balance_tolerance 0.02
-# A branch still early by more than ct_delay_lag above the leaves gets a delay
-# cell in front of its driver, the slowest of these that does not pass the
-# latest.
+
+# A sector or region still early by more than ct_delay_lag gets a delay cell
+# in front, the slowest of these that does not pass the latest, placed
+# ct_delay_reach (um) from the cell and from its driver
 set ct_delay_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
                     sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
-set ct_delay_slew 0.40
+set ct_delay_slew  0.35
 set ct_delay_lag   0.12
+set ct_delay_reach 25.0
+
+# Worst transition on the net that a cell drives, at its far pins as well:
+# at the end of a long spine the edge is slower than at the driver
+proc ct_net_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[ct_output $inst] getNet] getITerms] {
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+# The chain of a master, from fastest to slowest
+proc ct_chain {master} {
+    foreach chain $::ct_chains {
+        if {$master in $chain} { return $chain }
+    }
+    return [list $master]
+}
 
 # Latest arrival of the clock's rising edge at a pin, at the slow corner
 proc ct_arrival {pin_name} {
@@ -402,8 +453,9 @@ proc ct_output_pin {inst} {
 
 proc ct_level_of {inst} {
     set name [$inst getName]
-    if {[regexp {^clk_(hub|sector|region|group|leaf)_} $name -> level]} { return $level }
-    if {[is_clock_gate [[$inst getMaster] getName]]} { return group }
+    if {[regexp {_delay(_[0-9]+)?$} $name]} { return "" }
+    if {[regexp {^clk_(hub|sector|region|leaf)_} $name -> level]} { return $level }
+    if {[is_clock_gate [[$inst getMaster] getName]]} { return leaf }
     return ""
 }
 
@@ -413,7 +465,7 @@ proc ct_balance {cells} {
         set level [ct_level_of $inst]
         if {$level ne ""} { dict lappend by_level $level $inst }
     }
-    foreach level {hub sector region group leaf} {
+    foreach level {hub sector region leaf} {
         if {![dict exists $by_level $level]} continue
         set insts [dict get $by_level $level]
         set arrivals [dict create]
@@ -425,49 +477,65 @@ proc ct_balance {cells} {
         }
         set slew_limit [dict get $::ct_balance_slew $level]
         set changed 0
-        set delayed 0
         set lagging {}
         foreach inst $insts {
             set arrival [dict get $arrivals $inst]
             if {$arrival >= $latest - $::ct_balance_tolerance} continue
             set master [[$inst getMaster] getName]
-            regexp {__([a-z]+)_[0-9]+$} $master -> family
-            set sizes [dict get $::ct_sizes $family]
+            set chain [ct_chain $master]
             set best $master
             set best_arrival $arrival
-            foreach size [lrange $sizes [expr {[lsearch $sizes $master] + 1}] end] {
+            foreach size [lrange $chain [expr {[lsearch $chain $master] + 1}] end] {
                 replace_cell [$inst getName] $size
                 set trial [ct_arrival [ct_output_pin $inst]]
-                set slew [get_property [get_pins [ct_output_pin $inst]] slew_max]
+                set slew [ct_net_slew $inst]
                 if {$trial > $latest + $::ct_balance_tolerance || $slew > $slew_limit} break
                 set best $size
                 set best_arrival $trial
             }
             if {[[$inst getMaster] getName] ne $best} { replace_cell [$inst getName] $best }
             if {$best ne $master} { incr changed }
-            if {$level ne "leaf" && $best_arrival < $latest - $::ct_delay_lag} {
-                lappend lagging $inst
+            if {$best_arrival < $latest - $::ct_delay_lag} { lappend lagging $inst }
+        }
+
+        # Delay cells for the sectors and regions still early, each tuned on
+        # estimated wires, or taken out where even the fastest overshoots
+        set delayed 0
+        if {$level in {sector region}} {
+            set inserted [lmap inst $lagging { ct_insert_delay $inst }]
+            estimate_parasitics -placement
+            foreach inst $lagging cell $inserted {
+                incr delayed [ct_tune_delay $inst $cell $latest [ct_output_pin $inst]]
             }
         }
-        # Delay cells for the branches still early, then each tuned on
-        # estimated wires, or taken out where even the fastest overshoots
-        set inserted [lmap inst $lagging { ct_insert_delay $inst }]
         estimate_parasitics -placement
-        foreach inst $lagging cell $inserted {
-            incr delayed [ct_tune_delay $inst $cell $latest]
-        }
-        estimate_parasitics -placement
-        note [format "  balance %-7s %4d cells, %4d made smaller, %4d delayed, latest %.3f ns" $level [llength $insts] $changed $delayed $latest]
+        note [format "  balance %-7s %4d cells, %4d made slower, %4d delayed, %4d still early, latest %.3f ns" \
+            $level [llength $insts] $changed $delayed [expr {[llength $lagging] - $delayed}] $latest]
     }
 }
 
-# A delay cell in front of a cell's input, the fastest of the list
+# A delay cell in front of a cell's input, the fastest of the list. It
+# stands ct_delay_reach from the cell towards the driver, or beyond the cell
+# where the driver is nearer than twice that.
 proc ct_insert_delay {inst} {
     set input [ct_input $inst]
     set net [$input getNet]
     set name "[$inst getName]_delay"
+    for {set index 2} {[$::ct_block findInst $name] ne "NULL"} {incr index} {
+        set name "[$inst getName]_delay_$index"
+    }
     lassign [ct_point $input] x y
-    set cell [ct_new_cell [lindex $::ct_delay_cells 0] $name $x $y]
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    lassign [ct_point $driver] dx dy
+    set distance [expr {hypot($dx - $x, $dy - $y)}]
+    set reach $::ct_delay_reach
+    if {$distance < 1.0} {
+        set ux 1.0; set uy 0.0
+    } else {
+        set ux [expr {($dx - $x) / $distance}]; set uy [expr {($dy - $y) / $distance}]
+    }
+    if {$distance < 2 * $reach} { set reach [expr {-$reach}] }
+    set cell [ct_new_cell [lindex $::ct_delay_cells 0] $name [expr {$x + $reach * $ux}] [expr {$y + $reach * $uy}]]
     set delayed_net [ct_new_net ${name}_net]
     $input disconnect
     $input connect $delayed_net
@@ -476,15 +544,15 @@ proc ct_insert_delay {inst} {
     return $cell
 }
 
-# The slowest delay cell that does not pass the latest; 1 if one stays,
-# else the cell goes again and 0
-proc ct_tune_delay {inst cell latest} {
+# The slowest delay cell that keeps the pin within the latest; 1 if one
+# stays, else the cell goes again and 0
+proc ct_tune_delay {inst cell latest pin} {
     set name [$cell getName]
     set kept ""
     foreach master $::ct_delay_cells {
         replace_cell $name $master
-        set trial [ct_arrival [ct_output_pin $inst]]
-        set slew [get_property [get_pins [ct_output_pin $cell]] slew_max]
+        set trial [ct_arrival $pin]
+        set slew [ct_net_slew $cell]
         if {$trial > $latest + $::ct_balance_tolerance || $slew > $::ct_delay_slew} break
         set kept $master
     }
@@ -496,17 +564,30 @@ proc ct_tune_delay {inst cell latest} {
     return 0
 }
 
+proc ct_remove_delay {inst cell} {
+    set input [ct_input $inst]
+    set net [[ct_input $cell] getNet]
+    set delayed_net [$input getNet]
+    $input disconnect
+    [ct_input $cell] disconnect
+    [ct_output $cell] disconnect
+    $input connect $net
+    set ::ct_new_cells [lsearch -all -inline -not -exact $::ct_new_cells $cell]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $delayed_net
+}
+
 #------------------------------------------------------------------------------
 # Balance on the routed database
 #------------------------------------------------------------------------------
 # On extracted wires the arrivals spread wider than on placement wires. The
 # ECO stage calls ct_balance_routed: leaves behind the latest sinks are made
-# larger, and leaves whose sinks the clock reaches more than ct_routed_skew
-# before the latest get a delay cell in front, the slowest that keeps their
-# sinks within the latest. It returns the cells it added or changed.
-set ct_routed_skew 0.55
-set ct_leaf_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
-                   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# one step faster while that helps, and leaves whose sinks the clock reaches
+# more than ct_routed_skew before the latest are made slower along their
+# chain, as far as their sinks stay within the latest and their output edge
+# within ct_routed_leaf_slew. It returns the cells it changed.
+set ct_routed_skew      0.55
+set ct_routed_leaf_slew 0.22
 
 # Late arrival at each clk sink, and the leaf that drives it (database names)
 proc ct_sink_arrivals {} {
@@ -552,21 +633,24 @@ proc ct_balance_routed {} {
     lassign [ct_spread $arrivals] earliest latest
     note [format "  routed clk arrivals %.3f to %.3f ns" $earliest $latest]
 
-    # Leaves behind the latest sinks, one size larger while that helps
+    # Leaves behind the latest sinks, one step faster while that helps
     set late_leaves [lsort -unique [lmap {name item} $arrivals {
         expr {[lindex $item 0] > $latest - 0.03 ? [lindex $item 1] : [continue]}
     }]]
+    set faster 0
     foreach leaf $late_leaves {
         set inst [$::ct_block findInst $leaf]
         set master [[$inst getMaster] getName]
-        set index [lsearch $::ct_leaf_sizes $master]
-        if {$index < 0 || $index == [llength $::ct_leaf_sizes] - 1} continue
+        set chain [ct_chain $master]
+        set index [lsearch $chain $master]
+        if {$index <= 0} continue
         unset_dont_touch [get_cells $leaf]
         lassign [ct_leaf_window $leaf $arrivals] - before
-        replace_cell $leaf [lindex $::ct_leaf_sizes [expr {$index + 1}]]
+        replace_cell $leaf [lindex $chain [expr {$index - 1}]]
         lassign [ct_leaf_window $leaf $arrivals] - after
         if {$after < $before} {
             lappend changed $inst
+            incr faster
         } else {
             replace_cell $leaf $master
         }
@@ -574,24 +658,56 @@ proc ct_balance_routed {} {
     }
     set latest [tcl::mathfunc::max {*}[lmap {name item} $arrivals { ct_arrival $name }]]
 
-    # Early leaves get a delay cell in front
+    # Early leaves, slower along their chain
     set floor [expr {$latest - $::ct_routed_skew}]
     set early_leaves [lsort -unique [lmap {name item} $arrivals {
         expr {[ct_arrival $name] < $floor ? [lindex $item 1] : [continue]}
     }]]
-    set delayed 0
+    set slower 0
     foreach leaf $early_leaves {
         set inst [$::ct_block findInst $leaf]
+        set master [[$inst getMaster] getName]
+        set chain [ct_chain $master]
         unset_dont_touch [get_cells $leaf]
+        set kept $master
+        foreach size [lrange $chain [expr {[lsearch $chain $master] + 1}] end] {
+            replace_cell $leaf $size
+            lassign [ct_leaf_window $leaf $arrivals] low high
+            if {$high > $latest || [ct_net_slew $inst] > $::ct_routed_leaf_slew} break
+            set kept $size
+            if {$low >= $floor} break
+        }
+        replace_cell $leaf $kept
+        if {$kept ne $master} {
+            lappend changed $inst
+            incr slower
+        }
+        set_dont_touch [get_cells $leaf]
+    }
+    # Regions whose sinks stay early get a delay cell in front, the slowest
+    # that keeps their sinks within the latest
+    set arrivals [ct_sink_arrivals]
+    set regions [dict create]
+    dict for {name item} $arrivals {
+        set leaf [$::ct_block findInst [lindex $item 1]]
+        dict lappend regions [ct_driver_of $leaf] $name
+    }
+    set delayed 0
+    dict for {region sinks} $regions {
+        set values [lmap name $sinks { lindex [dict get $arrivals $name] 0 }]
+        if {[tcl::mathfunc::min {*}$values] >= $floor} continue
+        set inst [$::ct_block findInst $region]
+        if {$inst eq "NULL" || [ct_level_of $inst] ne "region"} continue
+        unset_dont_touch [get_cells $region]
         set cell [ct_insert_delay $inst]
         set name [$cell getName]
         set kept ""
         foreach master $::ct_delay_cells {
             replace_cell $name $master
-            lassign [ct_leaf_window $leaf $arrivals] low high
-            if {$high > $latest || [get_property [get_pins [ct_output_pin $cell]] slew_max] > $::ct_delay_slew} break
+            set trial [lmap sink $sinks { ct_arrival $sink }]
+            if {[tcl::mathfunc::max {*}$trial] > $latest || [ct_net_slew $cell] > $::ct_delay_slew} break
             set kept $master
-            if {$low >= $floor} break
+            if {[tcl::mathfunc::min {*}$trial] >= $floor} break
         }
         if {$kept ne ""} {
             replace_cell $name $kept
@@ -601,24 +717,52 @@ proc ct_balance_routed {} {
         } else {
             ct_remove_delay $inst $cell
         }
+        set_dont_touch [get_cells $region]
+    }
+
+    # Leaves still early, with a gate already at its slowest, get a delay cell
+    # in front of their own
+    set arrivals [ct_sink_arrivals]
+    set leaves [dict create]
+    dict for {name item} $arrivals { dict lappend leaves [lindex $item 1] $name }
+    set leaf_delayed 0
+    dict for {leaf sinks} $leaves {
+        set values [lmap name $sinks { lindex [dict get $arrivals $name] 0 }]
+        if {[tcl::mathfunc::min {*}$values] >= $floor} continue
+        set inst [$::ct_block findInst $leaf]
+        unset_dont_touch [get_cells $leaf]
+        set cell [ct_insert_delay $inst]
+        set name [$cell getName]
+        set kept ""
+        foreach master $::ct_delay_cells {
+            replace_cell $name $master
+            set trial [lmap sink $sinks { ct_arrival $sink }]
+            if {[tcl::mathfunc::max {*}$trial] > $latest || [ct_net_slew $cell] > $::ct_delay_slew} break
+            set kept $master
+            if {[tcl::mathfunc::min {*}$trial] >= $floor} break
+        }
+        if {$kept ne ""} {
+            replace_cell $name $kept
+            set_dont_touch [get_cells $name]
+            lappend changed $cell
+            incr leaf_delayed
+        } else {
+            ct_remove_delay $inst $cell
+        }
         set_dont_touch [get_cells $leaf]
     }
+
     set arrivals [ct_sink_arrivals]
     lassign [ct_spread $arrivals] earliest latest
-    note [format "  routed balance: %d leaves made larger, %d delayed; arrivals %.3f to %.3f ns before routing again" \
-        [expr {[llength $changed] - $delayed}] $delayed $earliest $latest]
+    note [format "  routed balance: %d leaves made faster, %d slower, %d regions and %d leaves delayed; arrivals %.3f to %.3f ns before routing again" \
+        $faster $slower $delayed $leaf_delayed $earliest $latest]
     return $changed
 }
 
-proc ct_remove_delay {inst cell} {
-    set input [ct_input $inst]
-    set net [[ct_input $cell] getNet]
-    set delayed_net [$input getNet]
-    $input disconnect
-    [ct_input $cell] disconnect
-    [ct_output $cell] disconnect
-    $input connect $net
-    set ::ct_new_cells [lsearch -all -inline -not -exact $::ct_new_cells $cell]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $delayed_net
+# Name of the cell that drives a cell's input
+proc ct_driver_of {inst} {
+    foreach iterm [[[ct_input $inst] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return ""
 }

@@ -22,7 +22,7 @@ expect_failure() {
     env "${limits[@]}" $make --no-print-directory clock-check CLOCK_DEF="$def" \
         CLOCK_DIR="$scratch/$name" > "$scratch/$name.log" 2>&1
     local status=$?
-    sed "s/^/$name: /" "$scratch/$name.log" | grep -E ': (PASS|FAIL|clock check)' | head -14
+    sed "s/^/$name: /" "$scratch/$name.log" | grep -E ': (PASS|FAIL|clock check)' | head -16
     local missing=()
     for pattern in "$@"; do
         grep -q -E -- "$pattern" "$scratch/$name/check.log" || missing+=("$pattern")
@@ -42,10 +42,11 @@ if [ ! -f "$layout" ]; then
     exit 1
 fi
 
-# Limits below any tree: 0.1 ns of insertion delay, no skew at all
-limits=(CLOCK_INSERTION_LIMIT_NS=0.1 CLOCK_SKEW_LIMIT_NS=0.0)
+# Limits below any tree: 0.1 ns of insertion delay, no skew at all, and
+# 0.05 ns of transition
+limits=(CLOCK_INSERTION_LIMIT_NS=0.1 CLOCK_SKEW_LIMIT_NS=0.0 CLOCK_TRANSITION_LIMIT_NS=0.05)
 expect_failure wrong_limits "$layout" '^FAIL insertion delay clk ' '^FAIL skew clk ' \
-    '^FAIL insertion delay pclk ' '^FAIL skew pclk '
+    '^FAIL insertion delay pclk ' '^FAIL skew pclk ' '^FAIL clock transition '
 
 # Of the trunk nets that keep the rule on the layout as built, the one with
 # the most met3 and met4 wiring loses its rule, so that its wires fall to
