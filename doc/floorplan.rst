@@ -194,9 +194,16 @@ Global-route capacity, met1 / met2   0.45 / 0.35   0.30 / 0.30
 ==================================== ============= =============
 
 Taller bands and a lower placement density were tried and drew more logic
-into the crowded bands, so they were not kept. On the layout of run R10,
-global routing ends with 82 edges over their adjusted capacity, and
-detailed routing ends with no marker.
+into the crowded bands, so they were not kept. On the layout of run R25,
+global routing ends with 89 edges over their adjusted capacity, none short of
+tracks, and detailed routing ends with no marker. The edges gather at the
+east end of the area band, whose logic (mostly orifice-pipe arithmetic and
+its buffers) sends every wire eastward, and at the north-east corner of the
+cam memory. The router stops its rounds once no edge is short of tracks, so
+what remains is overflow into the reserve for pin access. Density caps, a
+lane along the area band, routability-driven placement and other layer
+adjustments were tried (runs R19 to R24) and each placed or routed worse, so
+the overflow stands as an open item; its maps lie in runs/images.
 
 Clock tree
 ==========
@@ -245,22 +252,49 @@ the leaves of the earliest along their chain, and gives a region or a leaf
 whose sinks all stay early a delay cell placed in the same way. pclk, with 99
 registers near its port, keeps the tree builder's tree.
 
+The levels of the tree on the routed layout of run R25 are counted below.
+Every level but the leaves drives trunk nets.
+
+===================== ======= ==============================================
+Level                 Cells   Loads of one cell, mean and largest
+===================== ======= ==============================================
+Head                  1       8 roots
+Roots                 8       6.5 hubs, 7
+Hubs                  52      1.5 sectors, 3
+Sectors               78      3.2 regions, 5
+Regions               279     7.3 leaves, 11
+Leaves                2,582   2,492 gate copies (5.0 sinks, 10) and 90
+                              buffers for the ungated sinks (2.9 sinks, 8)
+Delay cells           107     13 in front of sectors, 89 of regions, 5 of
+                              gate copies
+===================== ======= ==============================================
+
+Each level does work: a hub drives one to three spines of up to 1.3 mm, which
+is all that its load allows, and the group level of runs R08 to R10, which
+put 533 nets between gate copies and leaf buffers a few microns apart, is
+gone. With pclk's, the trunk counts 528 nets (1,149 in R10).
+
 Every net above the leaves has the trunk rule, double width and double
 spacing on met3 and met4, and the router holds it on those layers. The
-project's clock check on the routed layout of run R10 reads:
+project's clock check on the routed layout of run R25 reads:
 
 ======================= ==================== ============ ==========================================
 Item                    Measured             Target       Verdict
 ======================= ==================== ============ ==========================================
-Insertion delay, clk    3.386 ns             3.5 ns       passes
-Skew, clk               0.549 ns             0.6 ns       passes
-Insertion delay, pclk   0.785 ns             3.5 ns       passes
-Trunk rule assigned     1,149 of 1,149 nets  all          passes
-Trunk wiring            38 of 1,149 nets     none         fails: up to 4.5 um off met3 and met4 and
-                        with some wire off                up to 11.5 um at the default width a net,
-                        the rule                          where the router left the rule's width
-                                                          near pins
+Insertion delay, clk    3.194 ns             3.5 ns       passes
+Skew, clk               0.545 ns             0.6 ns       passes
+Insertion delay, pclk   0.786 ns             3.5 ns       passes
+Clock transition        0.616 ns, 52 pins    0.5 ns       fails: at the ends of the head's, roots'
+                        over                              and hubs' trunks and the sectors' inputs
+Trunk rule assigned     528 of 528 nets      all          passes
+Trunk wiring            14 of 528 nets with  none         fails: up to 5.7 um a net at the default
+                        some wire off the                 width, which the router writes as taper
+                        rule                              near pins and at jogs
 ======================= ==================== ============ ==========================================
+
+The router tapers a rule net's wire near its pins and cannot be told not to
+(run R12). The attempts at the remaining misses are recorded in runs R11 to
+R18.
 
 Pins
 ====

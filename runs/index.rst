@@ -20,4 +20,17 @@ R07       Sign-off after the test-control repair
 R08       Sign-off with the project's own clock tree
 R09       Output buffers; stopped on two small misses
 R10       Sign-off with the kit's via resistances and ECO rounds
+R11       Clock gates as leaves, no delay cell above the leaves
+R12       Trunk nets routed first, and no taper asked for
+R13       Balance delay cells placed away from their cells
+R14       Small leaves joined, clock cells padded; route stopped
+R15       Roots halfway, slew at the far pins, early leaves
+R16       The tree of R10 with the same fixes, for comparison
+R17       Relay buffers on the trunk; route stopped
+R18       Clock buffers as roots and hubs
+R19-R24   The global route's hot spots
+R25       make signoff on a clean clone, the release layout
 ========= ==================================================================
+
+The hand-off timing reports of R25 are excerpted in timing_reports.rst, and
+the maps of the global route's overflow of R10 and R25 lie in images/.

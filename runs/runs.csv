@@ -9,3 +9,18 @@ R07,2026-12-23,147a6eb,signoff,83276,1040600,0.720,0.0,0.098,148,5,"whole sign-o
 R08,2026-12-23,2bce471,signoff,83276,1063110,0.605,0.0,0.042,64,0,"whole sign-off with the own clock tree on the frozen outline; clocks and drc pass; electrical fails on 11 unbuffered outputs; clk insertion 3.317 ns, skew 0.550 ns (own check)"
 R09,2026-12-23,abd42e5,signoff,83276,,,,-0.001,92,,"output buffers; stopped after 560 s on one pin at 0.878 ns slew and one hold miss of 0.7 ps, both from the ECO's extraction without the kit's via resistances"
 R10,2026-12-23,f5db982,signoff,83276,1052680,0.446,0.0,0.028,82,0,"SIGNOFF PASS, 29 checks; kit via resistances in the flow, ECO in four rounds; own checks: clk insertion 3.386 ns, skew 0.549 ns, 38 of 1,149 trunk nets off the rule (fails)"
+R11,2026-12-23,e0f3b52 + tree change,eco,,,0.084,0.0,0.046,79,0,"gate copies as leaves, no delay cell above the leaves, hubs in a row; own checks: insertion 3.209 ns, skew 0.821 ns (fails), 21 of 423 trunk nets off the rule"
+R12,2026-12-23,e0f3b52 + tree change,detail_route,,,,,,79,0,"R11's global route routed again with the trunk nets first and taper refused: the same 21 of 423 nets off the rule"
+R13,2026-12-23,e0f3b52 + tree change,eco,,,0.061,0.0,0.051,92,0,"delay cells at sectors and regions 25 um away, hub row 20 um north; insertion 3.350 ns, skew 0.666 ns (fails), transition 0.688 ns (fails), 37 of 539 trunk nets off the rule"
+R14,2026-12-23,e0f3b52 + tree change,global_route,,,,,,405,,"small leaves joined, clock cells padded: stopped at global route; without padding 407, with a bounded join 583"
+R15,2026-12-23,e0f3b52 + tree change,eco,,,0.255,0.0,0.022,89,0,"R13 without the offset, roots halfway, slew at far pins, early leaves delayed; insertion 3.194 ns, skew 0.545 ns, transition 0.616 ns (fails), 14 of 528 trunk nets off the rule"
+R16,2026-12-23,e0f3b52 + tree change,eco,,,0.323,0.0,0.015,78,0,"R10's tree with R13 and R15's fixes; insertion 3.453 ns, skew 0.549 ns, transition 0.613 ns (fails), 47 of 1,115 trunk nets off the rule"
+R17,2026-12-23,e0f3b52 + tree change,global_route,,,,,,452,,"relay buffers halfway, roots among the hubs: stopped at global route"
+R18,2026-12-23,e0f3b52 + tree change,eco,,,0.130,0.0,0.053,653,0,"clock buffers as roots and hubs, routed with the overflow limit lifted; insertion 3.911 ns, skew 0.632 ns, transition 0.664 ns, 114 of 1,024 trunk nets off the rule (all fail)"
+R19,2026-12-23,1f96bff + density caps,global_route,,,,,,176,,"density caps over the area band and two corners; the placer keeps capped areas empty"
+R20,2026-12-23,1f96bff + band keep-out,global_route,,,,,,460,,"keep-out along the area band; band clear, 146 edges at placement, spread over the core after the tree"
+R21,2026-12-23,1f96bff + placement option,detail_place,,,,,,98,,"routability-driven global placement: the same placement as R10"
+R22,2026-12-23,1f96bff + adjustments,detail_route,,,,,,132,0,"met1 and met2 adjustments 0.20 and 0.25: more overflow, a 1.86 mm detour"
+R23,2026-12-23,1f96bff + rounds,global_route,,,,,,79,,"200 rounds for the first global route: as the default"
+R24,2026-12-23,1f96bff + region adjustment,global_route,,,,,,228,,"lower met1 adjustment over the area band alone: worse, hot spots moved to band N"
+R25,2026-12-23,ddd616d,signoff,83276,1080700,0.454,0.0,0.011,89,0,"clean make signoff: 28 sign-off checks pass, record fails on figures moved from R10 (then recorded); own checks: insertion 3.194 ns, skew 0.545 ns, transition 0.616 ns on 52 pins (fails), 14 of 528 trunk nets off the rule (fails), scan shift, four-state and floorplan pass"
