@@ -8,9 +8,9 @@ The hydraulic model engine is delivered as one hardened block,
 ``hydraulic_engine``, for the plant-model ASIC's top. This document says what
 the top must provide and what it receives. Ports, registers and reset
 behaviour are given in the document Hydraulic model engine: ports and
-registers. The figures below come from the routed layout of run R10, and
-those of the final run will replace them when the same make targets are run
-on its layout.
+registers. The figures below come from the routed layout of run R25, the
+release layout, built by ``make signoff`` from a clean clone of commit
+ddd616d, and from ``make views`` and ``make timing-reports`` on that layout.
 
 Placement in the chip
 =====================
@@ -34,7 +34,7 @@ Pins and pin order
 Pin groups
 ----------
 
-The pins of each edge are listed below for run R10. Spans are measured along
+The pins of each edge are listed below for run R25. Spans are measured along
 the edge, from the south end on the west and east edges and from the west
 end on the south edge.
 
@@ -90,8 +90,9 @@ committed one, and it prints every pin that was added, removed or moved.
 The neighbours build from the committed files, so a moved pin must never
 reach them unnoticed. After a deliberate change, ``make pins-update`` copies
 the fresh files over the committed ones, which are then committed with the
-change and sent to both neighbours. On the layout of run R10 the fresh files
-equal the committed ones (36 west, 193 east and 128 south pins).
+change and sent to both neighbours. On the layout of run R25 the fresh files
+equal the committed ones (36 west, 193 east and 128 south pins), so the pin
+order is that of run R10.
 
 Power
 =====
@@ -117,11 +118,14 @@ block use met1 to met4 only.
 The specification allows a static drop of 3% on each rail for the block as
 one level. In a chip that adds a level above it, that figure must be shared
 out between the levels, because the drops add. The top's own grid and the
-block's grid together must stay within it. The sign-off of run R10 read
-0.842 mV (0.047%) with the block fed at every met5 pin and 111.78 mW at the
-typical corner under the bench's workload. Both figures are estimates,
-because the SRAMs' power comes from their typical-only views, and the feed
-at every pin leaves the top's own drop out.
+block's grid together must stay within it. The sign-off of run R25 read
+0.842 mV (0.047%) on VGND with the block fed at every met5 pin, and 120.15 mW
+at the typical corner under the bench's workload, of which 62.04 mW is the
+SRAMs' and 26.66 mW the clock network's. Run R10 read 111.78 mW, with
+18.38 mW in the clock network, so nearly all of the rise is there, where the
+clock-gate copies now form the leaves of the clk tree. Both figures
+are estimates, because the SRAMs' power comes from their typical-only views,
+and the feed at every pin leaves the top's own drop out.
 
 Clocks and timing budgets
 =========================
@@ -133,23 +137,45 @@ clk (80 MHz) enters at the west edge and pclk (50 MHz) at the south edge,
 and the two are asynchronous. Port delays are counted from the mean clock
 arrival at the block's registers, so the top clocks its registers that talk
 to the block at the block's clock pin plus the mean arrival below. The
-figures of run R10 are given below in ns, with the long-life derates. The
+figures of run R25 are given below in ns, with the long-life derates. The
 sign-off command reads its own extraction, and the views and the timing
-reports read the flow's, which makes clk about 0.13 ns later at ss.
+reports read the flow's, which makes clk about 0.12 ns later at ss.
 
 ====== ============ ================ ================ ============ ============
 Clock  Corner       Mean, sign-off   Mean, views      Earliest     Latest
 ====== ============ ================ ================ ============ ============
-clk    ss_100C_1v60 2.722            2.856            2.472        3.386
-clk    ff_n40C_1v95 1.035            1.048            0.861        1.252
-pclk   ss_100C_1v60 0.705            0.730            0.674        0.785
-pclk   ff_n40C_1v95 0.280            0.285            0.263        0.307
+clk    ss_100C_1v60 2.612            2.736            2.309        3.194
+clk    ff_n40C_1v95 0.984            1.000            0.817        1.188
+pclk   ss_100C_1v60 0.704            0.730            0.672        0.786
+pclk   ff_n40C_1v95 0.279            0.285            0.263        0.307
 ====== ============ ================ ================ ============ ============
 
 Earliest and latest are the early and late arrivals at the register clock
-pins in the record Timing reports of run R10, with the sign-off driver on the
+pins in the record Timing reports of run R25, with the sign-off driver on the
 clock pins. The timing models' clock-tree arcs give the arrivals without a
-driver, 2.393 to 3.303 ns for clk at ss_100C_1v60.
+driver, 2.227 to 3.110 ns for clk at ss_100C_1v60.
+
+The clk tree ends in copies of the clock gates, which drive the registers
+(document Hydraulic model engine: floorplan, section Clock tree). The table
+below gives the spread of the arrivals on the layout of run R25. The
+registers at the ports are those that launch or capture a port path, and
+their spread is measured from the mean arrival.
+
+============================== ============ ============ ============ ===============
+Figure                         Clock        Measured     Limit        Source
+============================== ============ ============ ============ ===============
+Insertion delay                clk          3.194 ns     3.5 ns       Clock check
+Skew, all sinks                clk          0.545 ns     0.6 ns       Clock check
+Insertion delay                pclk         0.786 ns     3.5 ns       Clock check
+Skew, all sinks                pclk         0.015 ns     0.6 ns       Clock check
+Port registers from the mean   clk          0.184 ns     0.5 ns       Sign-off, ss
+Port registers from the mean   pclk         0.006 ns     0.6 ns       Sign-off, ss
+Register clock-pin slew        both         139.87 ps    150 ps       Sign-off, tt
+============================== ============ ============ ============ ===============
+
+The clock check reads the routed layout with its own extraction at
+ss_100C_1v60. The transition at the top of the clk tree is an open item
+(section Open items).
 
 Port budgets
 ------------
@@ -192,11 +218,11 @@ mode.
 ======= ===== ====================== ============== =============== ===============
 Pin     Edge  Position (um)          Minimum low    Delay, func     Delay, shift
 ======= ===== ====================== ============== =============== ===============
-rst_n   West  y = 1,258.34, met3     160 ns         at most 6.26 ns at most 15.42 ns
-presetn South x = 1,258.10, met4     160 ns         at most 6.26 ns at most 15.42 ns
+rst_n   West  y = 1,258.34, met3     160 ns         at most 6.07 ns at most 15.60 ns
+presetn South x = 1,258.10, met4     160 ns         at most 6.07 ns at most 15.60 ns
 ======= ===== ====================== ============== =============== ===============
 
-The delays are the worst of both pins at ss_100C_1v60 (run R10), against
+The delays are the worst of both pins at ss_100C_1v60 (run R25), against
 bounds of 12.5 ns in func and 50 ns in shift. In test mode the synchronizers
 are bypassed, so the tester must change the resets only while both clocks
 are stopped.
@@ -208,12 +234,13 @@ The constraints time two modes. In ``func`` scan_en and test_mode are 0. In
 ``shift`` both are 1 and both clocks run at 20 MHz. The top drives scan_en
 and test_mode from its test controller and holds them at 0 in functional
 operation. scan_en reaches every scan flip-flop through the block's own
-buffer tree and loads its pin with 0.025 pF, and test_mode loads its pin
-with 0.015 pF (timing model of run R10 at ss_100C_1v60). Both are held
-constant in each mode, so their change between shift and capture is not
-timed by the block and must be timed by the top's test constraints.
+buffer tree and loads its pin with 0.024 pF, and test_mode loads its pin
+with 0.039 pF, against 0.015 pF at run R10 (timing model of run R25 at
+ss_100C_1v60). Both are held constant in each mode, so their change between
+shift and capture is not timed by the block and must be timed by the top's
+test constraints.
 
-The scan chains of run R10 are listed below. Each chain holds one clock
+The scan chains of run R25 are listed below. Each chain holds one clock
 domain, so no lockup latch is needed.
 
 ======= ====== ============== =============================
@@ -225,7 +252,8 @@ Chain   Clock  Flip-flops     Ports
 
 Chains 0 to 6 hold 12,729 flip-flops in all. Shifting the longest chain
 through takes 1,819 cycles of clk. Scan shift through all eight chains of
-the routed netlist of run R10 passes the project's own check.
+the routed netlist of run R25 passes the project's own check, and so does
+the four-state check of the same netlist.
 
 Hand-off views
 ==============
@@ -277,10 +305,11 @@ The typical model is nominal. The top must therefore not derate the block's
 model cell again, and sets ``set_timing_derate -cell_delay 1.0`` on it when
 its own grade covers every cell.
 
-The clk model of run R10 gives a minimum period of 12.28 ns at ss_100C_1v60
-(clock uncertainty included), 0.22 ns under the period, and pulse widths of at
-least 1.95 ns high and 1.48 ns low. The model gives each reset a setup arc
-against its own clock (0.034 ns for rst_n and -0.564 ns for presetn at ss).
+The clk model of run R25 gives a minimum period of 12.24 ns at ss_100C_1v60
+(clock uncertainty included), 0.26 ns under the period, and pulse widths of at
+least 2.10 ns high and 1.43 ns low over the transitions of its table. The
+model gives each reset a setup arc against its own clock (0.343 ns for rst_n
+and -0.102 ns for presetn at ss, at ideal transitions).
 The resets remain asynchronous to the top's clocks (section Resets). The
 layout tool leaves exceptions with -through or -to out of a model. Those of
 the block bound the clock crossings inside it, and the models hold no arc
@@ -291,12 +320,12 @@ Comparison with the block's own timing
 
 ``make views`` compares every model with the timing of the routed block in
 the session that wrote it, with the same parasitics and constraints, at
-ideal input transitions and the 10 fF output load. Input setup and hold
-equal the block's to the picosecond. Clock-to-output and clock-tree arcs
-differ by at most 0.8%, because the grade derates wires by 1.05 and not by
-the cell derate, and because an output's delay is interpolated between the
-first two loads of its table. No difference exceeds 2%, and no port path
-passes an SRAM.
+ideal input transitions and the 10 fF output load. On the layout of run
+R25, input setup and hold equal the block's to the picosecond, and
+clock-to-output and clock-tree arcs differ by at most 0.9%, because the
+grade derates wires by 1.05 and not by the cell derate, and because an
+output's delay is interpolated between the first two loads of its table. No
+difference exceeds 2%, and no port path passes an SRAM.
 
 .. include:: generated/model_timing.rst
 
@@ -320,7 +349,7 @@ supply pin turned signal, an SDC that sources the sign-off helper and one
 with an unknown command) and passes only if every one fails.
 
 ============================ ================================================== ==========================================
-Check                        Rule                                               Run R10
+Check                        Rule                                               Run R25
 ============================ ================================================== ==========================================
 Abstract against the DEF     Outline equals the die; every signal pin with its  5 of 5 items pass; 357 signal pins,
 (scripts/abstract_check.py)  direction, layer and shape at the die edge;        92 straps a rail
@@ -328,8 +357,8 @@ Abstract against the DEF     Outline equals the die; every signal pin with its  
                              shapes are the DEF's met5 straps
 Abstract read by OpenROAD    BLOCK of the die's size, 357 signal pins, VPWR     3 of 3 items pass
 (scripts/abstract_read.tcl)  and VGND on met5 only
-SDC read alone               No sourced file, path or environment variable;     func: setup +0.217 ns, hold +0.387 ns;
-(scripts/sdc_check.tcl)      read in OpenROAD with the kit's cells and the      shift: setup +20.681 ns, hold +0.387 ns
+SDC read alone               No sourced file, path or environment variable;     func: setup +0.259 ns, hold +0.344 ns;
+(scripts/sdc_check.tcl)      read in OpenROAD with the kit's cells and the      shift: setup +21.010 ns, hold +0.344 ns
                              views only; both clocks; timed at ss_100C_1v60
 Pin order                    Fresh files equal the committed ones               equal
 (scripts/pin_order_check.py)
@@ -344,14 +373,14 @@ and defaults to the last row of the table of runs. In a copy of a build, the
 content stamps still name the folder of the original build, so make is given
 the routed results as old:
 ``make BUILD=COPY -o COPY/pd/final.odb -o COPY/pd/final.def -o COPY/pd/final.gds views``.
-On 4 threads the views of run R10 took 1 min 44 s from an empty views
-folder and the timing reports 36 s.
+On 4 threads the views of run R25 took 2 min 24 s from an empty views
+folder and the timing reports 20 s.
 
 ``make timing-reports`` writes the setup paths at ss_100C_1v60 and the hold
 paths at ss_100C_1v60 and ff_n40C_1v95 of each mode, by path group, with a
 summary of insertion delay, skew and the largest transitions, into
 reports/ in the views folder. Short excerpts are kept in the record Timing
-reports of run R10.
+reports of run R25.
 
 Software
 ========
@@ -366,22 +395,41 @@ parameter registers are cleared by rst_n and must be loaded again.
 Open items
 ==========
 
-The items below are open on the layout of run R10.
+The items below are open on the layout of run R25.
 
-- Clock transitions above the limit. The timing reports of run R10 show 44
-  pins of the clk trunk (root and hub outputs, hub and sector inputs)
-  between 0.503 and 0.634 ns at ss_100C_1v60, above the specification's
-  0.5 ns on clock nets. With the sign-off command's parasitics the same timer reads 33 pins
-  up to 0.602 ns. The sign-off command passes them because its timer holds
-  clock pins to the 0.8 ns data limit, and the project's clock check measures
-  no transition. The fast corner has none.
-- Clock trunk rule. 38 of 1,149 trunk nets keep a few microns of wire off
-  met3 and met4 or at the default width near pins, which the project's own
-  check fails, so the block is not done although sign-off passes.
+- Clock transitions above the limit. The project's clock check and the
+  timing reports of run R25 both read 52 clock pins above the specification's
+  0.5 ns on clock nets at ss_100C_1v60, from 0.502 to 0.616 ns (worst at
+  clk_hub_45/A). They all lie at the top of the clk tree: the head's output,
+  the roots' inputs and outputs, the hubs' inputs and outputs and a few
+  sector inputs, at the far ends of the long trunks that the head and the
+  roots drive. The register clock pins stay within the sign-off's 150 ps
+  at the typical corner (139.87 ps). The sign-off command passes the trunk
+  pins because its timer holds clock pins to the 0.8 ns data limit. The
+  clock check fails on them. The fast corner has none (0.313 ns worst).
+- Clock trunk wiring. 14 of 528 trunk nets are off the trunk rule (double
+  width and spacing on met3 and met4) in the clock check of run R25. 13 of
+  them keep 0.58 to 5.73 um of wire at the default width, where the router
+  tapers the wire near pins, and clk_region_256_delay_net has 1.67 um and
+  one via off met3 and met4. The rule is assigned to every trunk net. The
+  check fails, although sign-off passes its routing and DRC checks.
+- Global-route overflow. The global route of run R25 ended with 89 gcell
+  edges (104 tracks) over their adjusted capacity, in the band between the
+  two area memories and at the north-east corner of the cam memory. Detailed
+  routing closed with no router violation, and sign-off read no DRC fault,
+  no open and no short.
+- Sign-off record. The sign-off of run R25 passes 28 checks and fails only
+  the record check, on five figures that moved from those recorded at run
+  R10: cell area (1,080,737 um2), power (120.15 mW), wire length (5.243 m),
+  timed endpoints (70,137) and excepted endpoints (15,660). The clock-gate
+  copies of the new tree add the cell area, the clock power and the
+  endpoints of their enable and test-enable pins, which the test_mode case
+  analysis excepts. The block counts as signed off only once these figures
+  are recorded from this layout and the sign-off passes again.
 - Parasitics of the views. The flow's extraction, from which the SPEF files
   and models are written, reads slower than the sign-off command's. The
-  worst clk setup slack at ss_100C_1v60 is +0.216 ns with it and +0.446 ns
-  at sign-off, and the mean clk arrival 2.856 ns against 2.722 ns. A top that
+  worst clk setup slack at ss_100C_1v60 is +0.255 ns with it and +0.454 ns
+  at sign-off, and the mean clk arrival 2.736 ns against 2.612 ns. A top that
   times the block flat with these files is pessimistic by that much.
 - SRAM views. The SRAMs have typical-only views, derated by 1.144 and 0.900.
   Every figure of a path through an SRAM is an estimate, among them the
