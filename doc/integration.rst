@@ -424,8 +424,9 @@ The items below are open on the layout of run R25.
   timed endpoints (70,137) and excepted endpoints (15,660). The clock-gate
   copies of the new tree add the cell area, the clock power and the
   endpoints of their enable and test-enable pins, which the test_mode case
-  analysis excepts. The block counts as signed off only once these figures
-  are recorded from this layout and the sign-off passes again.
+  analysis excepts. The figures were then recorded from this layout, in a
+  sign-off run of their own that passes every check (SIGNOFF PASS, 28
+  checks); a clean make signoff with that record has not been run since.
 - Parasitics of the views. The flow's extraction, from which the SPEF files
   and models are written, reads slower than the sign-off command's. The
   worst clk setup slack at ss_100C_1v60 is +0.255 ns with it and +0.454 ns

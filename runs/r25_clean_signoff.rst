@@ -25,7 +25,18 @@ Every check but record passes. The record held R10's figures, and the new
 tree moves five of them: 2,492 gate copies as leaves add cell area, clock
 power and the endpoints of their enable and test-enable pins, which the
 test_mode case analysis excepts. The figures were then written from this
-layout in a run of its own with ``--record`` (R25's record below).
+layout in a run of its own, ``signoff run signoff/hydraulic_engine.toml
+--record``, in the same clone and build (27 minutes):
+
+.. code-block:: text
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hydraulic_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+That run passes every check and writes runs/signoff.csv, which this project
+commits. A clean ``make signoff`` with that record in place has not been run
+since; the layout and its figures are the same, since the flow rebuilds it
+cell for cell.
 
 =============================== ============ ============
 Figure                          R10          R25

@@ -1,16 +1,16 @@
 name,figure,value
 hydraulic_engine,bench_frame_cycles,78
 hydraulic_engine,bench_substep_cycles,38
-hydraulic_engine,cell_area_um2,1.05268e+06
+hydraulic_engine,cell_area_um2,1.08074e+06
 hydraulic_engine,core_area_um2,4.10944e+06
 hydraulic_engine,die_area_um2,4.21346e+06
-hydraulic_engine,excepted_endpoints,11742
+hydraulic_engine,excepted_endpoints,15660
 hydraulic_engine,exceptions,10
-hydraulic_engine,hold_slack_ns,0.027943
+hydraulic_engine,hold_slack_ns,0.011213
 hydraulic_engine,max_delays_ns,62.5
 hydraulic_engine,period_ns,12.5
-hydraulic_engine,power_mw,111.785
-hydraulic_engine,setup_slack_ns,0.445837
+hydraulic_engine,power_mw,120.15
+hydraulic_engine,setup_slack_ns,0.454325
 hydraulic_engine,synth_cells,83276
-hydraulic_engine,timed_endpoints,66219
-hydraulic_engine,wire_length_um,5.11508e+06
+hydraulic_engine,timed_endpoints,70137
+hydraulic_engine,wire_length_um,5.24305e+06
