@@ -16,7 +16,8 @@ covering test or run. Runs named "bench" are testbench runs of the document
 Hydraulic model engine: verification. The column Status gives the result of the
 covering test or run at run R25, the release layout, and names that run in
 every row. The sign-off of run R25 passes every check but the record, whose
-figures moved from those recorded at run R10, and the bench runs it holds
+figures moved from those recorded at run R10; recorded from the same layout,
+they give SIGNOFF PASS. The bench runs that sign-off holds
 (12 runs, 16 of 16 items) give the bench statuses. The model tests pass on
 the model of the same commit, ddd616d (26 passed).
 

@@ -74,3 +74,16 @@ Insertion margin grew from 0.114 to 0.306 ns because the group level is gone.
 Hold at ff lost 17 ps: the registers at both ends of the shortest paths now
 hang under different gate copies, whose spread the balance bounds only within
 its 0.55 ns. The trunk and transition misses stand in signoff/pending.
+
+With that record committed, ``signoff run signoff/hydraulic_engine.toml
+--release`` ran once on the same layout and build (27 minutes):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS hydraulic_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release bars found no open item among the command's own checks. The
+rows of signoff/pending are the project's own checks (trunk wiring and clock
+transition), which the command does not run, so the release verdict does
+not cover them.

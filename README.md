@@ -22,8 +22,10 @@ commits change only documents, records and the record of figures. The
 hand-off views, pin order and timing reports of that layout are built by
 `make views` and `make timing-reports` (the document Hydraulic model engine:
 integration notes). The block is **not signed off**: the sign-off command
-passes on R25 once its figures are recorded, but two of the project's own
-clock checks fail (see Open below).
+passes on R25 once its figures are recorded (`--release`: SIGNOFF PASS, 29
+checks), but two of the project's own clock checks fail (see Open below).
+CI (`make ci`) passed on a clean clone of commit e50e7f2 with an empty HOME
+(10 passed, 0 failed, 6 m 46 s).
 
 ## Targets and results
 
@@ -36,7 +38,7 @@ typical-only views and are estimates.
 
 | Target | Specification | Measured in R25 |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | make signoff: SIGNOFF FAIL on record alone, 28 checks pass, because the figures moved from R10's record; the run with `--record` on the same layout: SIGNOFF PASS, 28 checks |
+| Sign-off | SIGNOFF PASS | make signoff: SIGNOFF FAIL on record alone, 28 checks pass, because the figures moved from R10's record; with the figures recorded from the same layout, `--release`: SIGNOFF PASS, 29 checks |
 | Frame interval, crank_valid held high | at most 80 cycles | 78 cycles |
 | Sub-step loop | at most 40 cycles | 38 cycles |
 | Setup, 80 MHz, both modes | no negative slack | +0.454 ns |
@@ -85,7 +87,8 @@ had 38, and 0.306 ns of insertion margin where R10 had 0.114 ns.
   because its figures moved from R10's. They were written with `--record`
   on the same layout, in a run that ends SIGNOFF PASS, and committed; a clean
   `make signoff` with that record in place has not been run since. The
-  `--release` run on this layout is reported in the R25 record.
+  `--release` run on this layout ends SIGNOFF PASS with 29 checks (R25
+  record); it does not run the project's own clock checks.
 - Clock trunk rule (signoff/pending): 14 of 528 trunk nets keep up to 5.7 um
   of wire at the default width near pins and at jogs by the hub row. The
   router writes it as taper and does not keep a request not to taper (R12);
