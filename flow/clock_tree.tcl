@@ -6,15 +6,16 @@
 # die. A tree behind each gate would have to cross the die after the gate, so
 # the gates are copied into the regions instead, and one tree serves them all:
 #
-#   clk port - head - roots - hubs - sectors - regions - leaves - sinks
+#   clk port - heads - roots - hubs - sectors - regions - leaves - sinks
 #
 # A leaf drives the registers of one small span: a copy of their clock gate,
 # with its enable and test enable, or a buffer for the registers and SRAM
 # clock pins on the port's own net. The region, sector, hub and root levels
 # are inverters, four in every path, and carry the clock over the die on the
-# trunk layers. The head, a buffer at the port, drives the roots halfway
+# trunk layers. The heads, buffers at the port, drive the roots halfway
 # along band Q, and each root drives a trunk on to its hubs, which stand in a
-# row at the middle of the core. Every level below the hubs is found by
+# row at the middle of the core; a hub whose sectors lie beyond its load
+# moves out of the row towards them (ct_reach). Every level below the hubs is found by
 # halving its items along the longer side of their box until a group fits
 # the level's count, span and load, and its driver stands at the middle of
 # its loads. Every path from the port to a sink passes the same levels; a
@@ -41,12 +42,18 @@ set ct_head_cell     [expr {[llength $ct_spread_levels] % 2 ? "sky130_fd_sc_hd__
 
 # A leaf's load keeps a gate copy's output edge under 0.22 ns at the slow
 # corner, about 0.13 ns at the typical one.
+# The trunk levels' loads keep an inv_16's far pins under the 0.5 ns
+# clock-net transition at the slow corner on routed wires: on the layout of
+# run R25, hubs and roots built to 0.34 and 0.36 pF on this estimate read
+# 0.37 to 0.42 pF and up to 0.62 ns once routed, where spines turn round the
+# memories. The heads, clock buffers at the port, share the roots.
 set ct_levels [dict create \
     leaf   {count 16 span 100 load 0.032} \
     region {count 16 span 420 load 0.200} \
     sector {count  8 span 900 load 0.260} \
-    hub    {count  4 span 2600 load 0.340} \
-    root   {count  8 span 2600 load 0.360}]
+    hub    {count  4 span 2600 load 0.270} \
+    root   {count  8 span 2600 load 0.260} \
+    head   {count  8 span 2600 load 0.240}]
 
 # Hubs stand this far apart in their row, so that the roots' trunks reach
 # each hub's input from met3 and met4 without crowding its neighbours' pins
@@ -338,6 +345,12 @@ proc ct_build_clk {port_name} {
     set hub_point [list [expr {($::ct_core_x0 + $::ct_core_x1) / 2}] $y]
     set drivers [ct_level [ct_groups $items hub $hub_point] $::ct_trunk_cell clk_hub $hub_point]
     ct_row $drivers $hub_point $::ct_hub_pitch
+    # A hub whose sectors lie beyond its load from the row moves out of the
+    # row towards them, as far as its load needs; its root's trunk then
+    # carries the rest of the way
+    set moved 0
+    foreach inst $drivers { incr moved [ct_reach $inst [dict get $::ct_levels hub load]] }
+    note "  clock tree: $moved of [llength $drivers] hubs moved out of the row to keep their load"
     set items [lmap inst $drivers { ct_cell_item $inst }]
 
     # The roots stand halfway between the port and the hubs, and each drives
@@ -349,13 +362,87 @@ proc ct_build_clk {port_name} {
     set root_point [list [expr {($x + [lindex $hub_point 0]) / 2}] $y]
     set roots [ct_level [ct_groups $items root $root_point] $::ct_trunk_cell clk_root $root_point]
     set items [lmap inst $roots { ct_cell_item $inst }]
-    set head [ct_level [list $items] $::ct_head_cell clk_head $port_point]
-    [ct_input $head] connect $port_net
+    # One head at the port for each group of roots that its load allows; the
+    # port's net joins the heads' inputs. In run R25 a single head drove all
+    # eight roots and its output edge reached 0.58 ns.
+    set heads [ct_level [ct_groups $items head $port_point] $::ct_head_cell clk_head $port_point]
+    foreach head $heads { [ct_input $head] connect $port_net }
+    note "  clock tree: [llength $heads] heads, [llength $roots] roots, [llength $drivers] hubs"
     # The gates' clock pins left the port's net as their groups were built
     foreach gate $gates {
         if {[[$gate findITerm CLK] getNet] eq $port_net} { error "clock tree: [$gate getName] left on the port's net" }
     }
     return $::ct_new_cells
+}
+
+# Length of wire (um) between two points along the shorter of the two
+# L-shaped paths, each leg that crosses a memory turning round its nearer end:
+# the memories block the trunk layers
+proc ct_path_length {x0 y0 x1 y1} {
+    set best 1e9
+    foreach corner [list [list $x0 $y1] [list $x1 $y0]] {
+        lassign $corner cx cy
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        # the upright leg runs at x = cx, the level one at y = cy
+        set ylow  [expr {min($y0, $y1)}]
+        set yhigh [expr {max($y0, $y1)}]
+        set xlow  [expr {min($x0, $x1)}]
+        set xhigh [expr {max($x0, $x1)}]
+        foreach box $::ct_macro_boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$cx > $bx0 && $cx < $bx1 && $ylow < $by0 && $yhigh > $by1} {
+                set length [expr {$length + 2 * min($cx - $bx0, $bx1 - $cx)}]
+            }
+            if {$cy > $by0 && $cy < $by1 && $xlow < $bx0 && $xhigh > $bx1} {
+                set length [expr {$length + 2 * min($cy - $by0, $by1 - $cy)}]
+            }
+        }
+        if {$length < $best} { set best $length }
+    }
+    return $best
+}
+
+# Load of a driver's net from a point: the group estimate and the wire that
+# the paths to each pin add where they turn round a memory. A floor at the
+# half perimeter of the net's box moved 24 hubs and overfilled the global
+# route (runs R29 and R31); without it 18 hubs move (run R32).
+proc ct_reach_load {items point} {
+    lassign $point px py
+    set detours 0.0
+    foreach item $items {
+        lassign $item - x y
+        set detours [expr {$detours + [ct_path_length $px $py $x $y] - abs($x - $px) - abs($y - $py)}]
+    }
+    expr {[ct_load $items $point] + $::ct_wire_cap * $detours}
+}
+
+# Moves a driver from where it stands towards the middle of its loads, as
+# far as needed for its net's load to fit the limit; returns 1 if it moved.
+# The group estimate alone can read below the half perimeter of a net of two
+# pins, and knows no memory: on the layout of the first try of run R26, hubs
+# that drive one sector across a memory read 0.52 to 0.62 ns once routed.
+proc ct_reach {inst limit} {
+    set items {}
+    foreach iterm [[[ct_output $inst] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [ct_point $iterm] x y
+        lappend items [list $iterm $x $y [ct_pin_cap [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]]
+    }
+    lassign [ct_point [ct_input $inst]] hx hy
+    if {[ct_reach_load $items [list $hx $hy]] <= $limit} { return 0 }
+    lassign [ct_centre $items] cx cy
+    set low 0.0
+    set high 1.0
+    for {set step 0} {$step < 12} {incr step} {
+        set t [expr {($low + $high) / 2}]
+        if {[ct_reach_load $items [ct_clear_point [expr {$hx + $t * ($cx - $hx)}] [expr {$hy + $t * ($cy - $hy)}]]] <= $limit} {
+            set high $t
+        } else {
+            set low $t
+        }
+    }
+    ct_place $inst {*}[ct_clear_point [expr {$hx + $high * ($cx - $hx)}] [expr {$hy + $high * ($cy - $hy)}]]
+    return 1
 }
 
 proc ct_point_of_bterm {bterm} {
@@ -403,7 +490,7 @@ set ct_chains {
      sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
     {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
 }
-set ct_balance_slew [dict create hub 0.38 sector 0.38 region 0.33 leaf 0.20]
+set ct_balance_slew [dict create hub 0.34 sector 0.38 region 0.33 leaf 0.20]
 set ct_balance_tolerance 0.02
 
 # A sector or region still early by more than ct_delay_lag gets a delay cell

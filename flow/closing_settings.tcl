@@ -49,6 +49,13 @@ set test_control_ports    {scan_en test_mode}
 # adjusted capacity, inside the met1 and met2 reserve, which detailed routing
 # clears; more than this stops the flow.
 set overflow_edge_limit   200
+# Spreading at the overflow after the first global route: rounds, reach
+# around each gcell over capacity (um), most empty sites on each side of a
+# cell, and how far legalisation may move a cell (um)
+set spread_rounds         14
+set spread_reach          7.0
+set spread_padding        3
+set spread_displacement   30
 set route_time_limit      3000
 set antenna_diode         sky130_fd_sc_hd__diode_2
 set antenna_margin        30

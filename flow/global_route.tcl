@@ -23,8 +23,11 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 
 assign_trunk_rule [clock_networks]
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/global_route_congestion.rpt
+note_value "gcell edges over capacity, first route" [llength [overflow_boxes $report_dir/global_route_congestion.rpt]]
+
+spread_at_overflow $report_dir/global_route_congestion.rpt $spread_rounds
 estimate_parasitics -global_routing
-note_timing "first global route"
+note_timing "first global route, spread"
 
 #------------------------------------------------------------------------------
 # Repair on global routes
@@ -47,6 +50,7 @@ repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
 check_placement -verbose
 set antenna_nets [check_antennas -report_file $report_dir/global_route_antennas.txt]
 
@@ -65,14 +69,10 @@ note_value "nets with antenna violations" $antenna_nets
 # Overflow: gcell edges over their capacity in the last congestion report
 set overflow_edges 0
 set overflow_tracks 0
-set congestion [open $report_dir/global_route_congestion.rpt]
-foreach line [split [read $congestion] \n] {
-    if {[regexp {capacity:([0-9]+) usage:([0-9]+)} $line -> capacity usage] && $usage > $capacity} {
-        incr overflow_edges
-        incr overflow_tracks [expr {$usage - $capacity}]
-    }
+foreach box [overflow_boxes $report_dir/global_route_congestion.rpt] {
+    incr overflow_edges
+    incr overflow_tracks [lindex $box 4]
 }
-close $congestion
 note_value "gcell edges over capacity" $overflow_edges
 note_value "  tracks over capacity" $overflow_tracks
 

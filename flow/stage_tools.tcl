@@ -198,3 +198,89 @@ proc note_clocks {networks} {
     }
     report_clock_skew -digits 3
 }
+
+#------------------------------------------------------------------------------
+# Global-route overflow
+#------------------------------------------------------------------------------
+# Gcells over their capacity in a congestion report: {x0 y0 x1 y1 tracks}
+# in microns, one for each entry whose usage exceeds its capacity
+proc overflow_boxes {report} {
+    set boxes {}
+    set capacity 0
+    set usage 0
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {capacity:([0-9]+) usage:([0-9]+)} $line -> capacity usage]} continue
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]
+            && $usage > $capacity} {
+            lappend boxes [list $x0 $y0 $x1 $y1 [expr {$usage - $capacity}]]
+        }
+        set capacity 0
+        set usage 0
+    }
+    close $file
+    return $boxes
+}
+
+# Movable standard cells whose middle lies within reach (um) of a box
+proc cells_near {boxes reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set rects [lmap box $boxes {
+        lassign $box x0 y0 x1 y1
+        list [expr {($x0 - $reach) * $dbu}] [expr {($y0 - $reach) * $dbu}] \
+             [expr {($x1 + $reach) * $dbu}] [expr {($y1 + $reach) * $dbu}]
+    }]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        foreach rect $rects {
+            lassign $rect x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Spreading at the overflow. The router ends its rounds once no gcell edge
+# is short of real tracks, and leaves edges over the capacity that the layer
+# adjustment keeps for pin access. Each round gives the cells in and beside
+# such gcells one more empty site on each side, up to spread_padding sites
+# (kept for every later legalisation), legalises, and routes the moved cells'
+# nets again; rounds end when no gcell is over capacity or no cell is left
+# to pad.
+proc spread_at_overflow {report rounds} {
+    set start [llength [overflow_boxes $report]]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set boxes [overflow_boxes $report]
+        if {![llength $boxes]} break
+        # Padding adds to the crowding where overflow is wide: stop once a
+        # round leaves more gcells over capacity than the first route did
+        if {$round > 1 && [llength $boxes] > $start} break
+        set by_sites [dict create]
+        foreach inst [cells_near $boxes $::spread_reach] {
+            set name  [$inst getName]
+            set sites [expr {[dict exists $::spread_padded $name] ? [dict get $::spread_padded $name] + 1 : 1}]
+            if {$sites > $::spread_padding} continue
+            dict set ::spread_padded $name $sites
+            dict lappend by_sites $sites $inst
+        }
+        if {![dict size $by_sites]} break
+        global_route -start_incremental
+        dict for {sites insts} $by_sites {
+            set_placement_padding -instances $insts -left $sites -right $sites
+        }
+        detailed_placement -max_displacement $::spread_displacement
+        global_route -end_incremental
+        note [format "  spreading round %2d: %5d cells padded, %4d gcells over capacity" \
+            $round [llength [concat {*}[dict values $by_sites]]] [llength [overflow_boxes $report]]]
+    }
+}
+set ::spread_padded [dict create]

@@ -24,3 +24,11 @@ R22,2026-12-23,1f96bff + adjustments,detail_route,,,,,,132,0,"met1 and met2 adju
 R23,2026-12-23,1f96bff + rounds,global_route,,,,,,79,,"200 rounds for the first global route: as the default"
 R24,2026-12-23,1f96bff + region adjustment,global_route,,,,,,228,,"lower met1 adjustment over the area band alone: worse, hot spots moved to band N"
 R25,2026-12-23,ddd616d,signoff,83276,1080700,0.454,0.0,0.011,89,0,"clean make signoff: 28 sign-off checks pass, record fails on figures moved from R10 (then recorded); own checks: insertion 3.194 ns, skew 0.545 ns, transition 0.616 ns on 52 pins (fails), 14 of 528 trunk nets off the rule (fails), scan shift, four-state and floorplan pass"
+R26,2026-12-23,3a020f4 + tree change,eco,,,0.079,0.0,0.013,66,0,"heads at the port, tighter root and hub loads, hubs moved out of the row; spreading at the first route's overflow (123 to 24 edges, 66 after repair); insertion 3.008 ns, skew 0.549 ns, transition 0.620 ns on 8 pins, trunk wiring 30 of 495"
+R27,2026-12-23,3a020f4 + tree change,global_route,,,,,,172,,"R26 with a second spreading after repair: 56 edges became 172"
+R28,2026-12-23,3a020f4 + tree change,global_route,,,,,,4407,,"roots and heads grouped by the sum of their paths: 49 heads, 49 roots; stopped at global route"
+R29,2026-12-23,3a020f4 + tree change,global_route,,,,,,2383,,"hub move judged on paths round the memories with a half-perimeter floor, roots and heads in columns; stopped at global route"
+R30,2026-12-23,3a020f4 + tree change,global_route,,,,,,6912,,"R29 with the layer adjustments set during placement; stopped at global route"
+R31,2026-12-23,3a020f4 + tree change,global_route,,,,,,668,,"R29 without the columns; stopped at global route"
+R32,2026-12-23,3a020f4 + tree change,eco,,,0.053,0.0,0.007,30,0,"hub move judged on the group estimate and the detours round the memories; 8 heads, 26 roots, 18 hubs moved; route 106 edges, 26 after spreading, 30 after repair; insertion 3.138 ns, skew 0.548 ns, transition 0.588 ns on 6 pins, trunk wiring 28 of 558"
+R33,2026-12-23,3a020f4 + tree change,global_route,,,,,,339,,"R32 with roots moved as hubs are and paths in the grouping of roots and heads; stopped at global route"
