@@ -743,6 +743,40 @@ proc ct_balance_routed {} {
         }
         set_dont_touch [get_cells $leaf]
     }
+    # Cells above those leaves, up to the hubs, faster along their chain while
+    # that helps: a branch that a relay made the latest gives back the
+    # slowing that the balance on placement wires gave it
+    set above 0
+    foreach leaf $late_leaves {
+        set inst [$::ct_block findInst $leaf]
+        set cell [$::ct_block findInst [ct_driver_of $inst]]
+        while {$cell ne "NULL" && [regexp {^clk_(region|sector|hub)_[0-9]+(_delay(_[0-9]+)?|_relay(_[0-9]+)?)?$} [$cell getName] -> level tail]} {
+            if {$tail eq ""} {
+                set name [$cell getName]
+                set master [[$cell getMaster] getName]
+                set chain [ct_chain $master]
+                set index [lsearch $chain $master]
+                unset_dont_touch [get_cells $name]
+                set kept $master
+                while {$index > 0} {
+                    lassign [ct_leaf_window $leaf $arrivals] - before
+                    incr index -1
+                    replace_cell $name [lindex $chain $index]
+                    lassign [ct_leaf_window $leaf $arrivals] - after
+                    if {$after >= $before} break
+                    set kept [lindex $chain $index]
+                }
+                replace_cell $name $kept
+                set_dont_touch [get_cells $name]
+                if {$kept ne $master} {
+                    lappend changed $cell
+                    incr above
+                }
+            }
+            set cell [$::ct_block findInst [ct_driver_of $cell]]
+        }
+    }
+    if {$above} { note "  routed balance: $above cells above the latest leaves made faster" }
     set latest [tcl::mathfunc::max {*}[lmap {name item} $arrivals { ct_arrival $name }]]
 
     # Early leaves, slower along their chain
@@ -852,4 +886,235 @@ proc ct_driver_of {inst} {
         if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
     }
     return ""
+}
+
+#------------------------------------------------------------------------------
+# Transition on the routed database
+#------------------------------------------------------------------------------
+# The ECO stage reads the clock-net transition of the specification, section
+# Constraints, on extracted wires at the slow corner, and mends it a little
+# under the limit. Level by level from the port, a cell of the tree whose net
+# has a pin over ct_routed_transition is made one step faster along its
+# chain while that lowers the net's worst pin. Where the fastest cell of the
+# chain still leaves a pin over, the wire is too long for one stage: a head,
+# root or hub gets a relay, a clock buffer, which takes the slow pins over,
+# halfway along the paths round the memories. Delay cells and relays get
+# none: a relay behind a delay cell or a relay adds delay on delay.
+# ct_slow_clock_nets counts the nets; ct_repair_transition returns the cells
+# it changed.
+set ct_routed_transition 0.48
+set ct_relay_cell        sky130_fd_sc_hd__clkbuf_16
+
+# Clock nets, trunk first and each level after the one that drives it, with
+# a pin over ct_routed_transition: a list of {driver worst} pairs, the driver
+# a database instance ("" where a port drives the net)
+proc ct_slow_clock_nets {} {
+    set found {}
+    set networks [clock_networks]
+    foreach net [concat [dict get $networks trunk] [dict get $networks leaf]] {
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+            set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+        }
+        if {$worst > $::ct_routed_transition} { lappend found [list $driver $worst] }
+    }
+    return $found
+}
+
+# Where a relay stands: halfway along the paths round the memories, the
+# point of the core, clear of the macros, whose longer leg, from the driver
+# or to the farthest load, is shortest (on a grid of ct_relay_grid um)
+set ct_relay_grid 20.0
+proc ct_relay_point {driver loads} {
+    lassign $driver dx dy
+    set x0 $::ct_core_x0; set x1 $::ct_core_x1
+    set y0 $::ct_core_y0; set y1 $::ct_core_y1
+    set best {}
+    set best_cost 1e12
+    for {set x $x0} {$x <= $x1} {set x [expr {$x + $::ct_relay_grid}]} {
+        for {set y $y0} {$y <= $y1} {set y [expr {$y + $::ct_relay_grid}]} {
+            if {[ct_clear_point $x $y] ne [list $x $y] || [ct_in_keepout $x $y]} continue
+            set near [ct_path_length $dx $dy $x $y]
+            set far 0.0
+            foreach load $loads { set far [expr {max($far, [ct_path_length $x $y {*}$load])}] }
+            set cost [expr {max($near, $far) + 0.001 * ($near + $far)}]
+            if {$cost < $best_cost} { set best_cost $cost; set best [list $x $y] }
+        }
+    }
+    if {![llength $best]} { return [list $dx $dy] }
+    return $best
+}
+
+# 1 if a point lies in a placement keep-out, such as the channels between
+# memories side by side, where the legaliser would not leave a relay
+proc ct_in_keepout {x y} {
+    set dbu [$::ct_block getDbUnitsPerMicron]
+    foreach keepout [$::ct_block getBlockages] {
+        set box [$keepout getBBox]
+        if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] &&
+            $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} { return 1 }
+    }
+    return 0
+}
+
+# A relay for the pins of a cell's net that are over ct_routed_transition
+# and farther from the driver, along the paths round the memories, than half
+# the farthest of them: the near ones stay on the driver
+proc ct_insert_relay {inst} {
+    set output [ct_output $inst]
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {[string is double -strict $slew] && $slew > $::ct_routed_transition} { lappend slew_pins $iterm }
+    }
+    if {![info exists slew_pins]} { return "" }
+    lassign [ct_point $output] dx dy
+    set paths [lmap iterm $slew_pins { ct_path_length $dx $dy {*}[ct_point $iterm] }]
+    set half [expr {[tcl::mathfunc::max {*}$paths] / 2.0}]
+    set far {}
+    foreach iterm $slew_pins path $paths {
+        if {$path >= $half} { lappend far $iterm }
+    }
+    set slew_pins $far
+    set name "[$inst getName]_relay"
+    for {set index 2} {[$::ct_block findInst $name] ne "NULL"} {incr index} {
+        set name "[$inst getName]_relay_$index"
+    }
+    set cell [ct_new_cell $::ct_relay_cell $name {*}[ct_relay_point [list $dx $dy] [lmap iterm $slew_pins { ct_point $iterm }]]]
+    set relay_net [ct_new_net ${name}_net]
+    [ct_input $cell] connect [$output getNet]
+    [ct_output $cell] connect $relay_net
+    foreach iterm $slew_pins {
+        set load [[$iterm getInst] getName]
+        unset_dont_touch [get_cells $load]
+        $iterm disconnect
+        $iterm connect $relay_net
+        set_dont_touch [get_cells $load]
+    }
+    set_dont_touch [get_cells $name]
+    return $cell
+}
+
+proc ct_repair_transition {} {
+    ct_init
+    set changed {}
+    set faster 0
+    set relays 0
+    set stuck {}
+    foreach item [ct_slow_clock_nets] {
+        lassign $item inst worst
+        if {$inst eq ""} { lappend stuck "port net [format %.3f $worst] ns"; continue }
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set chain [ct_chain $master]
+        set index [lsearch $chain $master]
+        set kept $master
+        unset_dont_touch [get_cells $name]
+        while {$index > 0 && $worst > $::ct_routed_transition} {
+            incr index -1
+            replace_cell $name [lindex $chain $index]
+            set slew [ct_net_slew $inst]
+            if {$slew >= $worst} break
+            set kept [lindex $chain $index]
+            set worst $slew
+        }
+        replace_cell $name $kept
+        set_dont_touch [get_cells $name]
+        if {$kept ne $master} {
+            lappend changed $inst
+            incr faster
+            note [format "  transition: %s %s to %s, worst pin %.3f ns" $name $master $kept $worst]
+        }
+        if {$worst > $::ct_routed_transition && $index == 0 && [regexp {^clk_(head|root|hub)_[0-9]+$} $name]} {
+            set relay [ct_insert_relay $inst]
+            if {$relay ne ""} {
+                lappend changed $relay
+                incr relays
+                lassign [ct_point [ct_input $relay]] rx ry
+                note [format "  transition: %s gets relay %s at (%.0f, %.0f), worst pin was %.3f ns" $name [$relay getName] $rx $ry $worst]
+                continue
+            }
+        }
+        if {$worst > $::ct_routed_transition} { lappend stuck [format "%s %s %.3f ns" $name $kept $worst] }
+    }
+    note [format "  transition repair: %d cells made faster, %d relays, %d nets left over %.2f ns" \
+        $faster $relays [llength $stuck] $::ct_routed_transition]
+    foreach line $stuck { note "    still over: $line" }
+    return $changed
+}
+
+#------------------------------------------------------------------------------
+# Setup by the capturing leaf
+#------------------------------------------------------------------------------
+# Where a register path misses setup at the slow corner on the routed
+# database, the leaf that clocks the capturing register is made slower along
+# its chain, one step at a time, while that raises the endpoint's slack,
+# keeps the leaf's sinks within the latest arrival of the tree (so that
+# neither insertion delay nor skew grows) and leaves no hold miss at either
+# corner. ct_repair_setup_by_leaf returns the cells it changed.
+set ct_setup_paths 20
+
+# Sinks of a leaf: {pin_name ...}
+proc ct_leaf_sinks {leaf} {
+    set sinks {}
+    foreach iterm [[[ct_output $leaf] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    return $sinks
+}
+
+proc ct_worst_hold {} {
+    tcl::mathfunc::min {*}[lmap scene [sta::scenes] { sta::worst_slack_scene $scene min }]
+}
+
+proc ct_repair_setup_by_leaf {} {
+    ct_init
+    set changed {}
+    lassign [ct_spread [ct_sink_arrivals]] - latest
+    set hold_floor [expr {min([ct_worst_hold], 0.0)}]
+    set seen [dict create]
+    foreach end [find_timing_paths -path_delay max -scene $::slow_corner -slack_max 0 \
+                     -group_path_count $::ct_setup_paths -endpoint_path_count 1] {
+        set pin_name [get_full_name [get_property $end endpoint]]
+        set inst [$::ct_block findInst [file dirname $pin_name]]
+        if {$inst eq "NULL"} continue
+        set leaf ""
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] ne "CLOCK"} continue
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} { set leaf [$other getInst] }
+            }
+        }
+        if {$leaf eq "" || [ct_level_of $leaf] ne "leaf" || [dict exists $seen [$leaf getName]]} continue
+        dict set seen [$leaf getName] 1
+        set name [$leaf getName]
+        set master [[$leaf getMaster] getName]
+        set chain [ct_chain $master]
+        set index [lsearch $chain $master]
+        set sinks [ct_leaf_sinks $leaf]
+        set slack [get_property [get_pins $pin_name] slack_max]
+        set kept $master
+        unset_dont_touch [get_cells $name]
+        while {$index < [llength $chain] - 1 && $slack < 0} {
+            incr index
+            replace_cell $name [lindex $chain $index]
+            set trial [get_property [get_pins $pin_name] slack_max]
+            set high [tcl::mathfunc::max {*}[lmap sink $sinks { ct_arrival $sink }]]
+            if {$trial <= $slack || $high > $latest || [ct_worst_hold] < $hold_floor} break
+            set kept [lindex $chain $index]
+            set slack $trial
+        }
+        replace_cell $name $kept
+        set_dont_touch [get_cells $name]
+        if {$kept ne $master} {
+            lappend changed $leaf
+            note [format "  setup by leaf: %s %s to %s, %s slack %.3f ns" $name $master $kept $pin_name $slack]
+        }
+    }
+    note "  setup by leaf: [llength $changed] leaves made slower"
+    return $changed
 }

@@ -27,7 +27,7 @@ note_timing "routed database"
 # can mend, and the clk tree's spread against the balance of the tree stage
 # (clock_tree.tcl, Balance on the routed database)
 proc failing_checks {} {
-    set found [dict create setup 0 hold 0 limits 0 clock 0]
+    set found [dict create setup 0 hold 0 limits 0 clock 0 transition 0]
     foreach scene [sta::scenes] {
         if {[sta::worst_slack_scene $scene max] < 0} { dict incr found setup }
         if {[sta::worst_slack_scene $scene min] < 0} { dict incr found hold }
@@ -36,6 +36,7 @@ proc failing_checks {} {
     lassign [ct_spread [ct_sink_arrivals]] earliest latest
     note [format "  clk sink arrivals on extracted wires %.3f to %.3f ns" $earliest $latest]
     dict set found clock [expr {$latest - $earliest > $::ct_routed_skew ? 1 : 0}]
+    dict set found transition [llength [ct_slow_clock_nets]]
     return $found
 }
 
@@ -85,11 +86,22 @@ proc eco_round {failing round} {
 
     # Each kind of repair runs only where its checks fail, and timing repair
     # without margins, so that cells and wires that pass stay as they are. The
-    # clk tree is balanced first, since its changes move setup and hold.
+    # clk tree's transition is mended and the tree balanced first, since their
+    # changes move setup and hold.
     global_route -start_incremental
-    if {[dict get $failing clock]} { ct_balance_routed }
+    # A relay's nets have no extracted wires until the round routes them, and
+    # the estimate reads them far slower: the tree is balanced in the next
+    # round, on the relay's own wires.
+    set relays 0
+    if {[dict get $failing transition]} {
+        set relays [llength [lsearch -all -regexp [lmap cell [ct_repair_transition] { $cell getName }] {_relay(_[0-9]+)?$}]]
+    }
+    if {[dict get $failing clock] && !$relays} { ct_balance_routed }
     if {[dict get $failing limits]} { repair_limits -slew_margin $::slew_margin -cap_margin $::cap_margin }
-    if {[dict get $failing setup]} { repair_timing -setup -setup_margin 0 }
+    if {[dict get $failing setup]} {
+        ct_repair_setup_by_leaf
+        repair_timing -setup -setup_margin 0
+    }
     if {[dict get $failing hold]} { repair_timing -hold -hold_margin 0 }
 
     # A resized cell may need to move: it is freed for the legaliser

@@ -31,6 +31,7 @@ R18       Clock buffers as roots and hubs
 R19-R24   The global route's hot spots
 R25       make signoff on a clean clone, the release layout
 R26-R33   The loads of the tree's top, and spreading at overflow
+R34-R39   The clock-net transition mended on the routed database
 ========= ==================================================================
 
 The hand-off timing reports of R25 are excerpted in timing_reports.rst, and

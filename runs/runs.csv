@@ -32,3 +32,9 @@ R30,2026-12-23,3a020f4 + tree change,global_route,,,,,,6912,,"R29 with the layer
 R31,2026-12-23,3a020f4 + tree change,global_route,,,,,,668,,"R29 without the columns; stopped at global route"
 R32,2026-12-23,3a020f4 + tree change,eco,,,0.053,0.0,0.007,30,0,"hub move judged on the group estimate and the detours round the memories; 8 heads, 26 roots, 18 hubs moved; route 106 edges, 26 after spreading, 30 after repair; insertion 3.138 ns, skew 0.548 ns, transition 0.588 ns on 6 pins, trunk wiring 28 of 558"
 R33,2026-12-23,3a020f4 + tree change,global_route,,,,,,339,,"R32 with roots moved as hubs are and paths in the grouping of roots and heads; stopped at global route"
+R34,2026-12-23,b539af7 + ECO change,eco,,,0.285,0.0,0.018,30,0,"R32's routed database, ECO makes slow clock drivers faster along their chain: transition 0.589 ns on 4 pins (roots 17 and 25 at inv_16); insertion 3.081 ns, skew 0.543 ns, trunk wiring 32 of 534"
+R35,2026-12-23,b539af7 + ECO change,eco,,,,,,30,,"relays halfway on the straight line for any cell at its fastest size, balance in the same round on estimates: latest arrival rose from 3.09 to 4.25 ns; stopped"
+R36,2026-12-23,b539af7 + ECO change,eco,,,0.015,0.0,0.067,30,0,"relays for heads, roots and hubs at the shortest longer leg round the memories, balance a round later: transition 0.544 ns on 3 pins; insertion 3.314 ns, skew 0.533 ns, trunk wiring 58 of 748"
+R37,2026-12-23,b539af7 + ECO change,eco,,,-0.202,-0.202,0.065,30,0,"relay takes only the far slow pins, placed outside keep-outs: transition 0.470 ns passes; setup fails after a repair net routed 1.85 mm round the area band; insertion 3.291 ns, skew 0.542 ns, trunk wiring 57 of 765"
+R38,2026-12-23,b539af7 + ECO change,eco,,,-0.009,-0.009,0.065,30,0,"R37 and cells above the latest leaves made faster: one pump multiplier endpoint misses setup; insertion 3.279 ns, skew 0.538 ns, transition 0.470 ns, trunk wiring 63 of 782"
+R39,2026-12-23,b539af7 + ECO change,eco,,,0.057,0.0,0.065,30,0,"R38 and setup misses mended first by a slower capturing leaf: every ECO check passes; insertion 3.279 ns, skew 0.538 ns, transition 0.470 ns, trunk wiring 63 of 782 (fails); sign-off slack and electrical pass (setup 0.285 ns, hold 0.066 ns)"
