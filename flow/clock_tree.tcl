@@ -1052,9 +1052,14 @@ proc ct_repair_transition {} {
 # Where a register path misses setup at the slow corner on the routed
 # database, the leaf that clocks the capturing register is made slower along
 # its chain, one step at a time, while that raises the endpoint's slack,
-# keeps the leaf's sinks within the latest arrival of the tree (so that
-# neither insertion delay nor skew grows) and leaves no hold miss at either
-# corner. ct_repair_setup_by_leaf returns the cells it changed.
+# keeps the leaf's output edge within ct_routed_leaf_slew and its sinks
+# within the latest arrival of the tree (so that neither insertion delay nor
+# skew grows), and leaves no hold miss at either corner. Where that leaves
+# the miss, the leaf gets a delay cell in front, the fastest of
+# ct_delay_cells that mends it within the same bounds: in run R40 a gate
+# copy made an sdlclkp_1 gave its registers a 178.5 ps clock edge at the
+# typical corner, over the 150 ps of the specification.
+# ct_repair_setup_by_leaf returns the cells it changed.
 set ct_setup_paths 20
 
 # Sinks of a leaf: {pin_name ...}
@@ -1104,17 +1109,38 @@ proc ct_repair_setup_by_leaf {} {
             replace_cell $name [lindex $chain $index]
             set trial [get_property [get_pins $pin_name] slack_max]
             set high [tcl::mathfunc::max {*}[lmap sink $sinks { ct_arrival $sink }]]
-            if {$trial <= $slack || $high > $latest || [ct_worst_hold] < $hold_floor} break
+            if {$trial <= $slack || $high > $latest || [ct_net_slew $leaf] > $::ct_routed_leaf_slew
+                || [ct_worst_hold] < $hold_floor} break
             set kept [lindex $chain $index]
             set slack $trial
         }
         replace_cell $name $kept
-        set_dont_touch [get_cells $name]
         if {$kept ne $master} {
             lappend changed $leaf
             note [format "  setup by leaf: %s %s to %s, %s slack %.3f ns" $name $master $kept $pin_name $slack]
         }
+        if {$slack < 0} {
+            set cell [ct_insert_delay $leaf]
+            set delay_name [$cell getName]
+            set mended ""
+            foreach delay_master $::ct_delay_cells {
+                replace_cell $delay_name $delay_master
+                set trial [get_property [get_pins $pin_name] slack_max]
+                set high [tcl::mathfunc::max {*}[lmap sink $sinks { ct_arrival $sink }]]
+                if {$high > $latest || [ct_net_slew $cell] > $::ct_delay_slew || [ct_worst_hold] < $hold_floor} break
+                if {$trial >= 0} { set mended $delay_master; set slack $trial; break }
+            }
+            if {$mended ne ""} {
+                replace_cell $delay_name $mended
+                set_dont_touch [get_cells $delay_name]
+                lappend changed $cell
+                note [format "  setup by leaf: %s gets delay cell %s, %s slack %.3f ns" $name $mended $pin_name $slack]
+            } else {
+                ct_remove_delay $leaf $cell
+            }
+        }
+        set_dont_touch [get_cells $name]
     }
-    note "  setup by leaf: [llength $changed] leaves made slower"
+    note "  setup by leaf: [llength $changed] leaves made slower or delayed"
     return $changed
 }
