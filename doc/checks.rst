@@ -253,29 +253,29 @@ fails with every trunk net listed as not routed.
 Results
 -------
 
-The results on the routed layout of run R25 (build/pd/final.def of the
+The results on the routed layout of run R42 (build/pd/final.def of the
 clean ``make signoff``, parasitics extracted from the wires with the maximum
-rules and the kit's via resistances) are given below. The run took 9 s.
+rules and the kit's via resistances) are given below. The run took 13 s.
 
 ==================== ============== ============== =====================================
 Item                 Figure         Limit          Result
 ==================== ============== ============== =====================================
 Clock sinks          12,842 pins    all reached    PASS, 12,828 flip-flops and 14 SRAM
                                                    clock pins
-Insertion delay clk  3.194 ns       3.5 ns         PASS
-Skew clk             0.545 ns       0.6 ns         PASS, 2.649 to 3.194 ns
-Insertion delay pclk 0.786 ns       3.5 ns         PASS
-Skew pclk            0.015 ns       0.6 ns         PASS
-Clock transition     0.616 ns       0.5 ns         FAIL, 52 of 19,064 pins over, at the
-                                                   ends of the head's, roots' and hubs'
-                                                   trunks and at sector inputs
-Trunk rule assigned  0 of 528 nets  0 nets         PASS
+Insertion delay clk  3.279 ns       3.5 ns         PASS
+Skew clk             0.538 ns       0.6 ns         PASS, 2.741 to 3.279 ns
+Insertion delay pclk 0.782 ns       3.5 ns         PASS
+Skew pclk            0.014 ns       0.6 ns         PASS
+Clock transition     0.470 ns       0.5 ns         PASS, 0 of 19,576 pins over
+Trunk rule assigned  0 of 783 nets  0 nets         PASS
                      without it
-Trunk wiring         14 of 528      0 nets         FAIL, up to 5.7 um a net at the default
-                     nets off the                  width, written by the router as taper
-                     rule                          near pins and at jogs
+Trunk wiring         63 of 783      0 nets         FAIL, up to 35.1 um a net below the
+                     nets off the                  rule's width and up to 10.5 um off
+                     rule                          met3 and met4
 ==================== ============== ============== =====================================
 
+On the layout of run R25 the check read 3.194 ns, 0.545 ns, a transition of
+0.616 ns on 52 of 19,064 pins and 14 of 528 trunk nets off the rule.
 On the layout of run R10 the check read 3.386 ns, 0.549 ns, a transition of
 0.634 ns on 44 pins (read after that run, when the item was added) and 38 of
 1,149 trunk nets off the rule. On the layout of run R09, extracted with
@@ -305,7 +305,8 @@ narrowed_wire   The trunk net with the most met3 and met4 wiring   FAIL on the r
                 the rule loses it.                                 FAIL on the rule, naming that net
 =============== ================================================== ==========================================
 
-On the routed layout of run R25 both cases failed as listed, and the script
-passed (36 s). In the wrong_limits case all 19,064 pins passed the 0.05 ns
-transition limit. In the narrowed_wire case the trunk wiring count rose from
-14 to 15 nets, and the narrowed net moved the skew of clk to 0.553 ns.
+On the routed layout of run R42 both cases failed as listed, and the
+script passed (74 s). In the wrong_limits case all 19,576 clock pins were
+over the 0.05 ns transition limit. In the narrowed_wire case the trunk
+wiring count rose from 63 to 64 nets, and the skew of clk stayed at
+0.538 ns.

@@ -194,16 +194,21 @@ Global-route capacity, met1 / met2   0.45 / 0.35   0.30 / 0.30
 ==================================== ============= =============
 
 Taller bands and a lower placement density were tried and drew more logic
-into the crowded bands, so they were not kept. On the layout of run R25,
-global routing ends with 89 edges over their adjusted capacity, none short of
-tracks, and detailed routing ends with no marker. The edges gather at the
+into the crowded bands, so they were not kept. On the layout of run R42,
+the first global route leaves 106 edges over their adjusted capacity; the
+stage then pads the cells round those edges and moves them a little, round
+by round, which leaves 26 edges, and the repairs that follow end it at 30,
+none short of tracks (R25: 89). Detailed routing ends with no marker. A
+fresh global route of the whole spread and repaired placement gave 94
+edges, so the stage keeps the incremental one. The edges gather at the
 east end of the area band, whose logic (mostly orifice-pipe arithmetic and
 its buffers) sends every wire eastward, and at the north-east corner of the
 cam memory. The router stops its rounds once no edge is short of tracks, so
 what remains is overflow into the reserve for pin access. Density caps, a
 lane along the area band, routability-driven placement and other layer
-adjustments were tried (runs R19 to R24) and each placed or routed worse, so
-the overflow stands as an open item; its maps lie in runs/images.
+adjustments were tried (runs R19 to R24) and each placed or routed worse;
+spreading at the overflow (runs R26 to R33) took it from 89 to 30 edges. The
+overflow stands as an open item; its maps lie in runs/images.
 
 Clock tree
 ==========
@@ -219,12 +224,18 @@ delay in run R07. The flow therefore builds the clk tree itself
 ===================== ============================== ==========================================
 Level                 Cell                           Place and load
 ===================== ============================== ==========================================
-Head                  clkbuf_16                      At the clk pin, one load on the port;
-                                                     drives the trunk east along band Q
+Heads                 clkbuf_16                      At the clk pin, each on the port's net;
+                                                     at most eight roots and 0.24 pF each
 Roots                 inv_16                         Halfway between the clk pin and the hubs;
-                                                     each drives a trunk on to its hubs
+                                                     each drives a trunk on to its hubs, at
+                                                     most 0.26 pF
+Relays                clkbuf_16, added by the ECO    Halfway along a root's trunk round the
+                      stage                          memories, for its far hubs, where the
+                                                     trunk misses the transition limit
 Hubs                  inv_16, made smaller to        In a row across the middle of the core,
-                      balance                        14 um apart; each drives a spine to its
+                      balance                        14 um apart; a hub whose sectors lie
+                                                     beyond its 0.27 pF moves out of the row
+                                                     towards them. Each drives a spine to its
                                                      sectors
 Sectors, regions      inv_16, made smaller to        Among their loads, found by halving
                       balance
@@ -233,12 +244,18 @@ Leaves                sdlclkp_4 copies of a gate,    At most 16 sinks of one gat
                       sinks, made smaller to balance so that clock pins see sharp edges
 ===================== ============================== ==========================================
 
-Every path from the port passes the same levels, four of them inverting. A
+Every path from the port passes the same levels, four of them inverting, and
+two branches also pass a relay, which does not invert. A
 gate's copies share its enable and test enable, and the gate itself drives
 the first of its leaves, so every register keeps the gate of the RTL as the
-function of its clock. The roots stand halfway so that no trunk of the head
+function of its clock. The roots stand halfway so that no trunk of a head
 or a root is much longer than 400 um; with the roots at the clk pin, as in
-run R10, each root's trunk ran over 800 um.
+run R10, each root's trunk ran over 800 um. The loads of heads, roots and
+hubs keep an inv_16's far pins under the transition limit on routed wires:
+on the layout of run R25, a single head drove all eight roots, and roots
+and hubs built to 0.36 and 0.34 pF read up to 0.62 ns once routed, where
+their spines turn round the memories (runs R26 to R33). A hub is moved out of
+its row until its load, with the detour of each path round a memory, fits.
 
 A balance pass reads the arrivals on placement wires, level by level from the
 top, and slows each early driver along its chain of sizes as far as the
@@ -249,52 +266,63 @@ beside the cell, as in run R10, the router joined the two pins on met1 and
 met2. The ECO stage reads the arrivals on extracted wires and, where they
 spread more than 0.55 ns, makes the leaves of the latest sinks faster, slows
 the leaves of the earliest along their chain, and gives a region or a leaf
-whose sinks all stay early a delay cell placed in the same way. pclk, with 99
-registers near its port, keeps the tree builder's tree.
+whose sinks all stay early a delay cell placed in the same way. Before that
+balance, the ECO stage reads the clock-net transition on extracted wires:
+a driver with a pin over 0.48 ns is made faster along its chain, and a head,
+root or hub already at its fastest gets a relay for its far pins, after
+which the balance waits a round for the relay's routed wires. The cells
+above the latest leaves are made faster where that helps, and a setup miss
+is first mended by making the capturing leaf slower, within the latest
+arrival and with no hold miss (runs R34 to R39). pclk, with 99 registers
+near its port, keeps the tree builder's tree.
 
-The levels of the tree on the routed layout of run R25 are counted below.
-Every level but the leaves drives trunk nets.
+The levels of the tree on the routed layout of run R42 are counted below,
+by ``python3 scripts/clock_levels.py build/pd/final.def``. Every level but
+the leaves drives trunk nets.
 
 ===================== ======= ==============================================
 Level                 Cells   Loads of one cell, mean and largest
 ===================== ======= ==============================================
-Head                  1       8 roots
-Roots                 8       6.5 hubs, 7
-Hubs                  52      1.5 sectors, 3
-Sectors               78      3.2 regions, 5
-Regions               279     7.3 leaves, 11
+Heads                 8       3.2 roots, 4
+Roots                 26      2.3 hubs or relays, 4
+Relays                2       1 hub
+Hubs                  59      1.4 sectors, 3
+Sectors               78      3.6 regions, 5
+Regions               279     9.3 leaves or delay cells, 11
 Leaves                2,582   2,492 gate copies (5.0 sinks, 10) and 90
                               buffers for the ungated sinks (2.9 sinks, 8)
-Delay cells           107     13 in front of sectors, 89 of regions, 5 of
-                              gate copies
+Delay cells           328     14 in front of sectors, 208 of regions, 106
+                              of gate copies
 ===================== ======= ==============================================
 
-Each level does work: a hub drives one to three spines of up to 1.3 mm, which
-is all that its load allows, and the group level of runs R08 to R10, which
-put 533 nets between gate copies and leaf buffers a few microns apart, is
-gone. With pclk's, the trunk counts 528 nets (1,149 in R10).
+Each level does work: a head drives up to four roots, a hub one to three
+spines of up to 1.3 mm, which is all that its load allows, and the group
+level of runs R08 to R10, which put 533 nets between gate copies and leaf
+buffers a few microns apart, is gone. With pclk's, the trunk counts 783
+nets (1,149 in R10, 528 in R25); 221 more delay cells than in R25 carry the
+ECO stage's balance after the relays.
 
 Every net above the leaves has the trunk rule, double width and double
 spacing on met3 and met4, and the router holds it on those layers. The
-project's clock check on the routed layout of run R25 reads:
+project's clock check on the routed layout of run R42 reads:
 
 ======================= ==================== ============ ==========================================
 Item                    Measured             Target       Verdict
 ======================= ==================== ============ ==========================================
-Insertion delay, clk    3.194 ns             3.5 ns       passes
-Skew, clk               0.545 ns             0.6 ns       passes
-Insertion delay, pclk   0.786 ns             3.5 ns       passes
-Clock transition        0.616 ns, 52 pins    0.5 ns       fails: at the ends of the head's, roots'
-                        over                              and hubs' trunks and the sectors' inputs
-Trunk rule assigned     528 of 528 nets      all          passes
-Trunk wiring            14 of 528 nets with  none         fails: up to 5.7 um a net at the default
-                        some wire off the                 width, which the router writes as taper
-                        rule                              near pins and at jogs
+Insertion delay, clk    3.279 ns             3.5 ns       passes
+Skew, clk               0.538 ns             0.6 ns       passes
+Insertion delay, pclk   0.782 ns             3.5 ns       passes
+Clock transition        0.470 ns worst of    0.5 ns       passes
+                        19,576 pins
+Trunk rule assigned     783 of 783 nets      all          passes
+Trunk wiring            63 of 783 nets with  none         fails: up to 35.1 um a net below the
+                        some wire off the                 rule's width and up to 10.5 um off met3
+                        rule                              and met4
 ======================= ==================== ============ ==========================================
 
 The router tapers a rule net's wire near its pins and cannot be told not to
-(run R12). The attempts at the remaining misses are recorded in runs R11 to
-R18.
+(run R12). The attempts at the trunk rule are recorded in runs R11 to R18,
+those at the transition in runs R15 to R18 and R26 to R39.
 
 Pins
 ====

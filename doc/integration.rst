@@ -8,9 +8,10 @@ The hydraulic model engine is delivered as one hardened block,
 ``hydraulic_engine``, for the plant-model ASIC's top. This document says what
 the top must provide and what it receives. Ports, registers and reset
 behaviour are given in the document Hydraulic model engine: ports and
-registers. The figures below come from the routed layout of run R25, the
-release layout, built by ``make signoff`` from a clean clone of commit
-ddd616d, and from ``make views`` and ``make timing-reports`` on that layout.
+registers. The figures below come from the routed layout of run R42, the
+release layout, built by ``make signoff`` from a clean clone with the flow of
+commit 6e33758, and from ``make views`` and ``make timing-reports`` on that
+layout.
 
 Placement in the chip
 =====================
@@ -34,7 +35,7 @@ Pins and pin order
 Pin groups
 ----------
 
-The pins of each edge are listed below for run R25. Spans are measured along
+The pins of each edge are listed below for run R42. Spans are measured along
 the edge, from the south end on the west and east edges and from the west
 end on the south edge.
 
@@ -90,7 +91,7 @@ committed one, and it prints every pin that was added, removed or moved.
 The neighbours build from the committed files, so a moved pin must never
 reach them unnoticed. After a deliberate change, ``make pins-update`` copies
 the fresh files over the committed ones, which are then committed with the
-change and sent to both neighbours. On the layout of run R25 the fresh files
+change and sent to both neighbours. On the layout of run R42 the fresh files
 equal the committed ones (36 west, 193 east and 128 south pins), so the pin
 order is that of run R10.
 
@@ -118,10 +119,10 @@ block use met1 to met4 only.
 The specification allows a static drop of 3% on each rail for the block as
 one level. In a chip that adds a level above it, that figure must be shared
 out between the levels, because the drops add. The top's own grid and the
-block's grid together must stay within it. The sign-off of run R25 read
-0.842 mV (0.047%) on VGND with the block fed at every met5 pin, and 120.15 mW
+block's grid together must stay within it. The sign-off of run R42 read
+0.842 mV (0.047%) on VGND with the block fed at every met5 pin, and 123.12 mW
 at the typical corner under the bench's workload, of which 62.04 mW is the
-SRAMs' and 26.66 mW the clock network's. Run R10 read 111.78 mW, with
+SRAMs' and 29.59 mW the clock network's. Run R10 read 111.78 mW, with
 18.38 mW in the clock network, so nearly all of the rise is there, where the
 clock-gate copies now form the leaves of the clk tree. Both figures
 are estimates, because the SRAMs' power comes from their typical-only views,
@@ -137,45 +138,44 @@ clk (80 MHz) enters at the west edge and pclk (50 MHz) at the south edge,
 and the two are asynchronous. Port delays are counted from the mean clock
 arrival at the block's registers, so the top clocks its registers that talk
 to the block at the block's clock pin plus the mean arrival below. The
-figures of run R25 are given below in ns, with the long-life derates. The
+figures of run R42 are given below in ns, with the long-life derates. The
 sign-off command reads its own extraction, and the views and the timing
-reports read the flow's, which makes clk about 0.12 ns later at ss.
+reports read the flow's, which makes clk about 0.14 ns later at ss.
 
 ====== ============ ================ ================ ============ ============
 Clock  Corner       Mean, sign-off   Mean, views      Earliest     Latest
 ====== ============ ================ ================ ============ ============
-clk    ss_100C_1v60 2.612            2.736            2.309        3.194
-clk    ff_n40C_1v95 0.984            1.000            0.817        1.188
-pclk   ss_100C_1v60 0.704            0.730            0.672        0.786
-pclk   ff_n40C_1v95 0.279            0.285            0.263        0.307
+clk    ss_100C_1v60 2.649            2.785            2.397        3.279
+clk    ff_n40C_1v95 0.983            1.005            0.851        1.192
+pclk   ss_100C_1v60 0.701            0.727            0.670        0.782
+pclk   ff_n40C_1v95 0.278            0.284            0.262        0.306
 ====== ============ ================ ================ ============ ============
 
 Earliest and latest are the early and late arrivals at the register clock
-pins in the record Timing reports of run R25, with the sign-off driver on the
+pins in the record Timing reports of run R42, with the sign-off driver on the
 clock pins. The timing models' clock-tree arcs give the arrivals without a
-driver, 2.227 to 3.110 ns for clk at ss_100C_1v60.
+driver, 2.014 to 2.851 ns for clk at ss_100C_1v60.
 
 The clk tree ends in copies of the clock gates, which drive the registers
 (document Hydraulic model engine: floorplan, section Clock tree). The table
-below gives the spread of the arrivals on the layout of run R25. The
+below gives the spread of the arrivals on the layout of run R42. The
 registers at the ports are those that launch or capture a port path, and
 their spread is measured from the mean arrival.
 
 ============================== ============ ============ ============ ===============
 Figure                         Clock        Measured     Limit        Source
 ============================== ============ ============ ============ ===============
-Insertion delay                clk          3.194 ns     3.5 ns       Clock check
-Skew, all sinks                clk          0.545 ns     0.6 ns       Clock check
-Insertion delay                pclk         0.786 ns     3.5 ns       Clock check
-Skew, all sinks                pclk         0.015 ns     0.6 ns       Clock check
-Port registers from the mean   clk          0.184 ns     0.5 ns       Sign-off, ss
+Insertion delay                clk          3.279 ns     3.5 ns       Clock check
+Skew, all sinks                clk          0.538 ns     0.6 ns       Clock check
+Insertion delay                pclk         0.782 ns     3.5 ns       Clock check
+Skew, all sinks                pclk         0.014 ns     0.6 ns       Clock check
+Port registers from the mean   clk          0.285 ns     0.5 ns       Sign-off, ss
 Port registers from the mean   pclk         0.006 ns     0.6 ns       Sign-off, ss
-Register clock-pin slew        both         139.87 ps    150 ps       Sign-off, tt
+Register clock-pin slew        both         143.98 ps    150 ps       Sign-off, tt
 ============================== ============ ============ ============ ===============
 
 The clock check reads the routed layout with its own extraction at
-ss_100C_1v60. The transition at the top of the clk tree is an open item
-(section Open items).
+ss_100C_1v60.
 
 Port budgets
 ------------
@@ -218,11 +218,11 @@ mode.
 ======= ===== ====================== ============== =============== ===============
 Pin     Edge  Position (um)          Minimum low    Delay, func     Delay, shift
 ======= ===== ====================== ============== =============== ===============
-rst_n   West  y = 1,258.34, met3     160 ns         at most 6.07 ns at most 15.60 ns
-presetn South x = 1,258.10, met4     160 ns         at most 6.07 ns at most 15.60 ns
+rst_n   West  y = 1,258.34, met3     160 ns         at most 6.82 ns at most 16.06 ns
+presetn South x = 1,258.10, met4     160 ns         at most 6.82 ns at most 16.06 ns
 ======= ===== ====================== ============== =============== ===============
 
-The delays are the worst of both pins at ss_100C_1v60 (run R25), against
+The delays are the worst of both pins at ss_100C_1v60 (run R42), against
 bounds of 12.5 ns in func and 50 ns in shift. In test mode the synchronizers
 are bypassed, so the tester must change the resets only while both clocks
 are stopped.
@@ -235,12 +235,12 @@ The constraints time two modes. In ``func`` scan_en and test_mode are 0. In
 and test_mode from its test controller and holds them at 0 in functional
 operation. scan_en reaches every scan flip-flop through the block's own
 buffer tree and loads its pin with 0.024 pF, and test_mode loads its pin
-with 0.039 pF, against 0.015 pF at run R10 (timing model of run R25 at
+with 0.016 pF, against 0.015 pF at run R10 (timing model of run R42 at
 ss_100C_1v60). Both are held constant in each mode, so their change between
 shift and capture is not timed by the block and must be timed by the top's
 test constraints.
 
-The scan chains of run R25 are listed below. Each chain holds one clock
+The scan chains of run R42 are listed below. Each chain holds one clock
 domain, so no lockup latch is needed.
 
 ======= ====== ============== =============================
@@ -252,7 +252,7 @@ Chain   Clock  Flip-flops     Ports
 
 Chains 0 to 6 hold 12,729 flip-flops in all. Shifting the longest chain
 through takes 1,819 cycles of clk. Scan shift through all eight chains of
-the routed netlist of run R25 passes the project's own check, and so does
+the routed netlist of run R42 passes the project's own check, and so does
 the four-state check of the same netlist.
 
 Hand-off views
@@ -305,11 +305,11 @@ The typical model is nominal. The top must therefore not derate the block's
 model cell again, and sets ``set_timing_derate -cell_delay 1.0`` on it when
 its own grade covers every cell.
 
-The clk model of run R25 gives a minimum period of 12.24 ns at ss_100C_1v60
-(clock uncertainty included), 0.26 ns under the period, and pulse widths of at
-least 2.10 ns high and 1.43 ns low over the transitions of its table. The
-model gives each reset a setup arc against its own clock (0.343 ns for rst_n
-and -0.102 ns for presetn at ss, at ideal transitions).
+The clk model of run R42 gives a minimum period of 12.41 ns at ss_100C_1v60
+(clock uncertainty included), 0.09 ns under the period, and pulse widths of at
+least 2.04 ns high and 1.42 ns low over the transitions of its table. The
+model gives each reset a setup arc against its own clock (1.079 ns for rst_n
+and -0.450 ns for presetn at ss, at ideal transitions).
 The resets remain asynchronous to the top's clocks (section Resets). The
 layout tool leaves exceptions with -through or -to out of a model. Those of
 the block bound the clock crossings inside it, and the models hold no arc
@@ -321,7 +321,7 @@ Comparison with the block's own timing
 ``make views`` compares every model with the timing of the routed block in
 the session that wrote it, with the same parasitics and constraints, at
 ideal input transitions and the 10 fF output load. On the layout of run
-R25, input setup and hold equal the block's to the picosecond, and
+R42, input setup and hold equal the block's to the picosecond, and
 clock-to-output and clock-tree arcs differ by at most 0.9%, because the
 grade derates wires by 1.05 and not by the cell derate, and because an
 output's delay is interpolated between the first two loads of its table. No
@@ -349,7 +349,7 @@ supply pin turned signal, an SDC that sources the sign-off helper and one
 with an unknown command) and passes only if every one fails.
 
 ============================ ================================================== ==========================================
-Check                        Rule                                               Run R25
+Check                        Rule                                               Run R42
 ============================ ================================================== ==========================================
 Abstract against the DEF     Outline equals the die; every signal pin with its  5 of 5 items pass; 357 signal pins,
 (scripts/abstract_check.py)  direction, layer and shape at the die edge;        92 straps a rail
@@ -357,8 +357,8 @@ Abstract against the DEF     Outline equals the die; every signal pin with its  
                              shapes are the DEF's met5 straps
 Abstract read by OpenROAD    BLOCK of the die's size, 357 signal pins, VPWR     3 of 3 items pass
 (scripts/abstract_read.tcl)  and VGND on met5 only
-SDC read alone               No sourced file, path or environment variable;     func: setup +0.259 ns, hold +0.344 ns;
-(scripts/sdc_check.tcl)      read in OpenROAD with the kit's cells and the      shift: setup +21.010 ns, hold +0.344 ns
+SDC read alone               No sourced file, path or environment variable;     func: setup +0.086 ns, hold +0.340 ns;
+(scripts/sdc_check.tcl)      read in OpenROAD with the kit's cells and the      shift: setup +20.696 ns, hold +0.340 ns
                              views only; both clocks; timed at ss_100C_1v60
 Pin order                    Fresh files equal the committed ones               equal
 (scripts/pin_order_check.py)
@@ -373,14 +373,14 @@ and defaults to the last row of the table of runs. In a copy of a build, the
 content stamps still name the folder of the original build, so make is given
 the routed results as old:
 ``make BUILD=COPY -o COPY/pd/final.odb -o COPY/pd/final.def -o COPY/pd/final.gds views``.
-On 4 threads the views of run R25 took 2 min 24 s from an empty views
-folder and the timing reports 20 s.
+On 4 threads the views of run R42 took 2 min 59 s from an empty views
+folder and the timing reports 15 s.
 
 ``make timing-reports`` writes the setup paths at ss_100C_1v60 and the hold
 paths at ss_100C_1v60 and ff_n40C_1v95 of each mode, by path group, with a
 summary of insertion delay, skew and the largest transitions, into
 reports/ in the views folder. Short excerpts are kept in the record Timing
-reports of run R25.
+reports of run R42.
 
 Software
 ========
@@ -395,42 +395,27 @@ parameter registers are cleared by rst_n and must be loaded again.
 Open items
 ==========
 
-The items below are open on the layout of run R25.
+The items below are open on the layout of run R42.
 
-- Clock transitions above the limit. The project's clock check and the
-  timing reports of run R25 both read 52 clock pins above the specification's
-  0.5 ns on clock nets at ss_100C_1v60, from 0.502 to 0.616 ns (worst at
-  clk_hub_45/A). They all lie at the top of the clk tree: the head's output,
-  the roots' inputs and outputs, the hubs' inputs and outputs and a few
-  sector inputs, at the far ends of the long trunks that the head and the
-  roots drive. The register clock pins stay within the sign-off's 150 ps
-  at the typical corner (139.87 ps). The sign-off command passes the trunk
-  pins because its timer holds clock pins to the 0.8 ns data limit. The
-  clock check fails on them. The fast corner has none (0.313 ns worst).
-- Clock trunk wiring. 14 of 528 trunk nets are off the trunk rule (double
-  width and spacing on met3 and met4) in the clock check of run R25. 13 of
-  them keep 0.58 to 5.73 um of wire at the default width, where the router
-  tapers the wire near pins, and clk_region_256_delay_net has 1.67 um and
-  one via off met3 and met4. The rule is assigned to every trunk net. The
-  check fails, although sign-off passes its routing and DRC checks.
-- Global-route overflow. The global route of run R25 ended with 89 gcell
-  edges (104 tracks) over their adjusted capacity, in the band between the
-  two area memories and at the north-east corner of the cam memory. Detailed
-  routing closed with no router violation, and sign-off read no DRC fault,
-  no open and no short.
-- Sign-off record. The sign-off of run R25 passes 28 checks and fails only
-  the record check, on five figures that moved from those recorded at run
-  R10: cell area (1,080,737 um2), power (120.15 mW), wire length (5.243 m),
-  timed endpoints (70,137) and excepted endpoints (15,660). The clock-gate
-  copies of the new tree add the cell area, the clock power and the
-  endpoints of their enable and test-enable pins, which the test_mode case
-  analysis excepts. The figures were then recorded from this layout, in a
-  sign-off run of their own that passes every check (SIGNOFF PASS, 28
-  checks); a clean make signoff with that record has not been run since.
+- Clock trunk wiring. 63 of 783 trunk nets are off the trunk rule (double
+  width and spacing on met3 and met4) in the clock check of run R42. 48 of
+  them keep up to 35.1 um of wire a net below the rule's width (the router
+  tapered such wire near pins and at jogs on the nets read in run R25), and
+  18 keep up to 10.5 um of
+  wire off met3 and met4, most of them with one or two vias there. Three
+  nets have both. The rule is assigned to every trunk net. The check fails,
+  although sign-off passes its routing and DRC checks.
+- Global-route overflow. The global route of run R42 ended with 30 gcell
+  edges (31 tracks) over their adjusted capacity, none short of tracks, at
+  the east end of the band between the two area memories and at the
+  north-east corner of the cam memory. The first global route left 106 such
+  edges, and spreading the cells at the overflow took them to 26 before the
+  repairs that follow. Detailed routing closed with no router violation, and
+  sign-off read no DRC fault, no open and no short.
 - Parasitics of the views. The flow's extraction, from which the SPEF files
   and models are written, reads slower than the sign-off command's. The
-  worst clk setup slack at ss_100C_1v60 is +0.255 ns with it and +0.454 ns
-  at sign-off, and the mean clk arrival 2.736 ns against 2.612 ns. A top that
+  worst clk setup slack at ss_100C_1v60 is +0.086 ns with it and +0.285 ns
+  at sign-off, and the mean clk arrival 2.785 ns against 2.649 ns. A top that
   times the block flat with these files is pessimistic by that much.
 - SRAM views. The SRAMs have typical-only views, derated by 1.144 and 0.900.
   Every figure of a path through an SRAM is an estimate, among them the

@@ -29,10 +29,11 @@ R16       The tree of R10 with the same fixes, for comparison
 R17       Relay buffers on the trunk; route stopped
 R18       Clock buffers as roots and hubs
 R19-R24   The global route's hot spots
-R25       make signoff on a clean clone, the release layout
+R25       make signoff on a clean clone, the layout of release 1.0
 R26-R33   The loads of the tree's top, and spreading at overflow
 R34-R39   The clock-net transition mended on the routed database
+R40-R42   make signoff on a clean clone, the release layout
 ========= ==================================================================
 
-The hand-off timing reports of R25 are excerpted in timing_reports.rst, and
-the maps of the global route's overflow of R10 and R25 lie in images/.
+The hand-off timing reports of R42 are excerpted in timing_reports.rst, and
+the maps of the global route's overflow of R10, R25 and R42 lie in images/.

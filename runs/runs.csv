@@ -39,3 +39,5 @@ R37,2026-12-23,b539af7 + ECO change,eco,,,-0.202,-0.202,0.065,30,0,"relay takes 
 R38,2026-12-23,b539af7 + ECO change,eco,,,-0.009,-0.009,0.065,30,0,"R37 and cells above the latest leaves made faster: one pump multiplier endpoint misses setup; insertion 3.279 ns, skew 0.538 ns, transition 0.470 ns, trunk wiring 63 of 782"
 R39,2026-12-23,b539af7 + ECO change,eco,,,0.057,0.0,0.065,30,0,"R38 and setup misses mended first by a slower capturing leaf: every ECO check passes; insertion 3.279 ns, skew 0.538 ns, transition 0.470 ns, trunk wiring 63 of 782 (fails); sign-off slack and electrical pass (setup 0.285 ns, hold 0.066 ns)"
 R40,2026-12-23,eb45528,signoff,83276,1084000,0.285,0.0,0.066,30,0,"clean make signoff of R39's flow: 27 checks pass; clocks fails on the clock-pin slew at typical (178.5 ps at 4 pins of the gate copy that the setup step made an sdlclkp_1) and record on moved figures; own checks: insertion 3.279 ns, skew 0.538 ns, transition 0.470 ns pass, trunk wiring 63 of 782 fails; scan shift, four-state, floorplan pass"
+R41,2026-12-23,6e33758,signoff,83276,1083963,0.285,0.0,0.066,30,0,"clean make signoff: 28 sign-off checks pass, record fails on power and excepted endpoints moved from R25 (then recorded); own checks: insertion 3.279 ns, skew 0.538 ns, transition 0.470 ns pass, trunk wiring 63 of 783 fails; scan shift, four-state and floorplan pass"
+R42,2026-12-23,19d6d39,signoff,83276,1083963,0.285,0.0,0.066,30,0,"clean make signoff with R41's record: SIGNOFF PASS, 29 checks; own checks: insertion 3.279 ns, skew 0.538 ns, transition 0.470 ns pass, trunk wiring 63 of 783 fails (pending row); scan shift, four-state and floorplan pass; same DEF as R41"
