@@ -159,15 +159,15 @@ and net of the halos they overlap. The two corridors of the routing revision
 below are keep-outs too.
 
 ================================= ============ ================ ============== ==============
-Keep-out                          Width (um)   Driver strips     Gross (um²)    Net (um²)
+Keep-out                          Width (um)   Driver strips    Gross (um²)    Net (um²)
 ================================= ============ ================ ============== ==============
-u_bulk_even to u_bulk_odd          150.0        both sides       58,354         51,898
-u_density_even to u_density_odd    150.0        both sides       58,354         51,898
-u_area_1 to u_cam                  99.98        both sides       36,512         30,029
-South corridor, under u_area_1     58.9 high    under each macro 62,365         62,365
+u_bulk_even to u_bulk_odd         150.0        both sides       58,354         51,898
+u_density_even to u_density_odd   150.0        both sides       58,354         51,898
+u_area_1 to u_cam                 99.98        both sides       36,512         30,029
+South corridor, under u_area_1    58.9 high    under each macro 62,365         62,365
 and u_cam
-Band P corridor                    30.0 high    none             45,486         45,486
-Total                                                            261,071        241,676
+Band P corridor                   30.0 high    none             45,486         45,486
+Total                                                           261,071        241,676
 ================================= ============ ================ ============== ==============
 
 Bands N, P and Q and the band between the area memories hold logic and are

@@ -1,6 +1,6 @@
-==========================
+===========================
 Hydraulic model engine runs
-==========================
+===========================
 
 The table of runs is runs.csv, one row a run: the stage reached, setup WNS
 and TNS at ss_100C_1v60 with the long-life grade (placement-wire estimate

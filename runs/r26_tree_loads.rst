@@ -1,6 +1,6 @@
-==============================================================
+==================================================================
 R26 to R33: the loads of the tree's top, and spreading at overflow
-==============================================================
+==================================================================
 
 Each run starts from the placement of R25 (the flow rebuilds it cell for
 cell) and changes the clock tree stage, the global route stage, or both.

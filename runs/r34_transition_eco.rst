@@ -1,6 +1,6 @@
-==============================================================
+==================================================================
 R34 to R39: the clock-net transition mended on the routed database
-==============================================================
+==================================================================
 
 Each run takes the routed database of R32 (detailed route, before the ECO
 stage) and runs the ECO stage with a change to its clock repair. R32's six
