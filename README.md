@@ -12,56 +12,61 @@ long-life grade.
 
 <img src="doc/images/routed.png" width="240" alt="Routed layout: property memories in two rows at the north, area memories and cam memory at the south-west, logic in the bands and the south-east">
 
-The picture shows the routed layout of run R25.
+The picture shows the routed layout of run R42.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged v1.0. Its layout is that of commit ddd616d, run R25,
-rebuilt from a clean clone with an empty build folder by `make signoff`; later
-commits change only documents, records and the record of figures. The
-hand-off views, pin order and timing reports of that layout are built by
-`make views` and `make timing-reports` (the document Hydraulic model engine:
-integration notes). The block is **not signed off**: the sign-off command
-passes on R25 once its figures are recorded (`--release`: SIGNOFF PASS, 29
-checks), but two of the project's own clock checks fail (see Open below).
-CI (`make ci`) passed on a clean clone of commit e50e7f2 with an empty HOME
-(10 passed, 0 failed, 6 m 46 s).
+Release 1.1 is tagged v1.1. Its layout is that of commit 19d6d39, run R42,
+rebuilt from a clean clone with an empty build folder by `make signoff`,
+which ends SIGNOFF PASS with every sign-off check passing (29 checks). Of the
+project's own checks, clock insertion, skew and transition, scan shift
+through every chain, four-state outputs and the floorplan and scan targets
+pass; the trunk wiring check fails and stays open in signoff/pending (see
+Open below). `signoff run signoff/hydraulic_engine.toml --release` on the
+same layout ends SIGNOFF PASS with 29 checks (the record passes, 17 of 17
+items); it does not run the project's own checks. The hand-off views and timing reports of the layout are
+built by `make views` and `make timing-reports` (the document Hydraulic
+model engine: integration notes); they were built in the build of run R41,
+whose DEF R42 equals. CI (`make ci`) passed on a clean clone of commit
+19d6d39 with an empty HOME (10 passed, 0 failed, 6 min 20 s).
+Release 1.0 (tag v1.0, run R25) is replaced: its clock tree missed the
+transition limit on 52 pins.
 
 ## Targets and results
 
-Every figure comes from run R25, the layout that commit ddd616d builds. The
+Every figure comes from run R42, the layout that commit 19d6d39 builds. The
 RTL is frozen at commit e17fe24 (the specification, section RTL freeze), and
 the outline is frozen with it at 1,676 x 2,514 um, die_area_um2 = 4,213,464,
 which the locked limits hold as a goal. Timing is at ss_100C_1v60 with 5% OCV
 and 4% aging, hold also at ff_n40C_1v95. SRAM timing and power rest on
 typical-only views and are estimates.
 
-| Target | Specification | Measured in R25 |
+| Target | Specification | Measured in R42 |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | make signoff: SIGNOFF FAIL on record alone, 28 checks pass, because the figures moved from R10's record; with the figures recorded from the same layout, `--release`: SIGNOFF PASS, 29 checks |
+| Sign-off | SIGNOFF PASS | make signoff: SIGNOFF PASS, 29 checks |
 | Frame interval, crank_valid held high | at most 80 cycles | 78 cycles |
 | Sub-step loop | at most 40 cycles | 38 cycles |
-| Setup, 80 MHz, both modes | no negative slack | +0.454 ns |
-| Hold at ff_n40C_1v95 | no negative slack | +0.011 ns |
+| Setup, 80 MHz, both modes | no negative slack | +0.285 ns |
+| Hold at ff_n40C_1v95 | no negative slack | +0.066 ns |
 | Outline | die_area_um2 at most 4,213,464 | 4,213,464 (goal passes) |
 | Cells | planned 83,276 (the specification, section Size) | 83,276; the size check's setting stays the first estimate's 76,000, and its bound of 114,000 passes |
 | Starting utilization | 45% of the free area | 45.0% derived, 49.3% placed |
-| Clock insertion delay | at most 3.5 ns | 3.194 ns (own check) |
-| Clock skew | at most 0.6 ns | 0.545 ns (own check) |
-| Clock-net transition | at most 0.5 ns | 0.616 ns, 52 pins over, at the top of the tree (own check, **fails**) |
-| Clock-pin slew at typical | at most 150 ps | 140 ps |
-| Clock trunk rule | zero nets off met3/met4 or below double width | 14 of 528 trunk nets with up to 5.7 um of taper near pins (own check, **fails**) |
+| Clock insertion delay | at most 3.5 ns | 3.279 ns (own check) |
+| Clock skew | at most 0.6 ns | 0.538 ns (own check) |
+| Clock-net transition | at most 0.5 ns | 0.470 ns worst of 19,576 clock pins (own check) |
+| Clock-pin slew at typical | at most 150 ps | 143.98 ps |
+| Clock trunk rule | zero nets off met3/met4 or below double width | 63 of 783 trunk nets with some wire off the rule (own check, **fails**) |
 | Slew, load, fanout | 0.8 ns data | pass |
-| Global-route overflow | none before detailed routing | 89 gcell edges over the adjusted capacity, none short of tracks (**open**) |
+| Global-route overflow | none before detailed routing | 30 gcell edges over the adjusted capacity, none short of tracks (**open**) |
 | Router markers, antenna, DRC | none | none |
 | LVS, gate-level simulation, equivalence, rtl | pass | pass |
-| Power at the workload | | 120.15 mW, an estimate |
+| Power at the workload | | 123.12 mW, an estimate |
 | Static IR drop | at most 3% per rail | 0.047%, fed at every met5 pin; an estimate |
 | Scan | eight chains, chain 7 pclk, 0 to 6 within 10% | 1,818 or 1,819 flops on the clk chains, 99 on pclk; shift passes on the routed netlist (own check) |
 | Four-state outputs after reset | none unknown | none unknown on the routed netlist (own check) |
 | Floorplan and scan targets | | 28 of 28 pass on the placed design (own check) |
-| Coverage of the RTL | 90% of lines and branches | pass (coverage check of R25) |
-| Mutants | 85% of all, 70% in control | pass (mutants check of R25) |
+| Coverage of the RTL | 90% of lines and branches | 98.7% of lines, 98.1% of branches |
+| Mutants | 85% of all, 70% in control | 86.7% of all, 85.0% in control |
 
 ## Status
 
@@ -74,35 +79,38 @@ database, GDS, LEF abstract with the met5 supply pins, Liberty models at three
 corners with the grade's derates, netlist, SPEF, stand-alone SDC of each
 mode), the pin order of each edge, the aging-derated timing reports and the
 integration notes, CI through placement, and the clean `make signoff` of run
-R25, in which every sign-off check but record passes and the project's
-insertion, skew, scan, four-state and floorplan checks pass.
+R42, in which every sign-off check passes and the project's insertion, skew,
+transition, scan, four-state and floorplan checks pass.
 
-The clock tree was rebuilt with the clock gates as its leaves (runs R11 to
-R18): 528 trunk nets where R10 had 1,149, 14 of them off the rule where R10
-had 38, and 0.306 ns of insertion margin where R10 had 0.114 ns.
+The clock tree now has several heads at the port, tighter loads for its
+roots and hubs, and hubs moved towards far sectors (runs R26 to R33); the
+ECO stage mends the clock-net transition on routed wires with faster drivers
+and two relay buffers on the longest root trunks (runs R34 to R39). The 52
+clock pins over the transition limit in R25 are none in R42. Insertion margin
+is 0.221 ns (R25: 0.306 ns, R10: 0.114 ns) and hold at ff_n40C_1v95
++0.066 ns (R25: 11 ps, R10: 28 ps). Spreading cells at the first global
+route's overflow took the overflow from 89 edges (R25) to 30.
 
 ## Open
 
-- Sign-off record: the make signoff of R25 failed the record check alone,
-  because its figures moved from R10's. They were written with `--record`
-  on the same layout, in a run that ends SIGNOFF PASS, and committed; a clean
-  `make signoff` with that record in place has not been run since. The
-  `--release` run on this layout ends SIGNOFF PASS with 29 checks (R25
-  record); it does not run the project's own clock checks.
-- Clock trunk rule (signoff/pending): 14 of 528 trunk nets keep up to 5.7 um
-  of wire at the default width near pins and at jogs by the hub row. The
-  router writes it as taper and does not keep a request not to taper (R12);
-  six attempts are recorded.
-- Clock-net transition (signoff/pending): 52 clock pins of the head's,
-  roots' and hubs' trunks and the sectors' inputs reach up to 0.616 ns at the
-  slow corner, over the 0.5 ns limit. R10 had the same miss (0.634 ns, 44
-  pins), which no check read until this release. Relay buffers (R17) and
-  buffer roots and hubs (R18) were tried and failed.
-- Global-route overflow: 89 gcell edges over the adjusted capacity at the
-  area band and the cam memory's corner (runs/images). Detailed routing is
-  clean; six attempts (R19 to R24) placed or routed worse.
-- Hold at ff_n40C_1v95 keeps 11 ps; the tree of the gate leaves cost 17 ps
-  against R10.
+- Clock trunk rule (signoff/pending): 63 of 783 trunk nets keep some wire
+  below the rule's width (up to 35.1 um a net) or off met3 and met4 (up to
+  10.5 um). The router writes such wire as taper near pins and at jogs and
+  does not keep a request not to taper (R12); attempts R11 to R18 took it
+  from 38 of 1,149 nets to 14 of 528 (R25), and the 221 delay cells that the
+  balance adds after the transition repair raised it again. Because this
+  check fails, `make signoff` exits with status 2 after the sign-off
+  command's SIGNOFF PASS.
+- Global-route overflow: 30 gcell edges over the adjusted capacity, each by
+  one or two tracks, none short of tracks, at the east end of the area band,
+  the cam memory's corner and a few single edges (runs/images). Detailed
+  routing is clean. Six placement and capacity attempts (R19 to R24) did
+  worse; spreading at the overflow (R26 to R33) took it from 89 to 30 and
+  levels off there, and a fresh global route of the spread placement gave
+  94.
+- The relays and the balance that follows them add about 0.2 ns to the
+  latest clock branches: insertion margin is 0.221 ns, where R25 had 0.306
+  ns.
 
 ## Using the repository
 
@@ -125,7 +133,8 @@ scan-shift, four-state and floorplan checks on the same layout, `make views`
 and `make timing-reports` for the hand-off, `make views-bad-input` and
 `bash tests/clock/run_bad_input.sh` for the checks' bad inputs, and
 `make congestion-map` (which needs ImageMagick's convert) for the map of the
-global route's overflow. The timing-exception table is made by
+global route's overflow. `python3 scripts/clock_levels.py build/pd/final.def`
+counts the clock tree's levels. The timing-exception table is made by
 `openroad -no_init -no_splash -exit scripts/exception_endpoints.tcl`.
 
 | Folder | Contents |
@@ -135,7 +144,7 @@ global route's overflow. The timing-exception table is made by
 | model/ | bit-accurate Python reference model and case generator |
 | constraints/ | SDC of each mode and the long-life grade |
 | flow/ | layout scripts by stage |
-| scripts/ | grade, seed tables, floorplan, scan, clock, exception and view checks, congestion map |
+| scripts/ | grade, seed tables, floorplan, scan, clock, exception and view checks, clock-tree level counts, congestion map |
 | signoff/ | locked limits, sign-off configuration, open items |
 | doc/ | specification, interface, arithmetic, schedule, floorplan, constraints, verification, checks, design review |
 | runs/ | table of runs and their records |
