@@ -23,9 +23,10 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 
 assign_trunk_rule [clock_networks]
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/global_route_congestion.rpt
-note_value "gcell edges over capacity, first route" [llength [overflow_boxes $report_dir/global_route_congestion.rpt]]
+set congestion $report_dir/global_route_congestion.rpt
+note_value "gcell edges over capacity, first route" [lindex [overflow_count $congestion] 0]
 
-spread_at_overflow $report_dir/global_route_congestion.rpt $spread_rounds
+spread_at_overflow $congestion $spread_rounds
 estimate_parasitics -global_routing
 note_timing "first global route, spread"
 
@@ -42,6 +43,7 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+note_value "gcell edges over capacity, after repair" [lindex [overflow_count $congestion] 0]
 
 #------------------------------------------------------------------------------
 # Antennas
@@ -67,14 +69,10 @@ note_clocks $networks
 note_value "nets with antenna violations" $antenna_nets
 
 # Overflow: gcell edges over their capacity in the last congestion report
-set overflow_edges 0
-set overflow_tracks 0
-foreach box [overflow_boxes $report_dir/global_route_congestion.rpt] {
-    incr overflow_edges
-    incr overflow_tracks [lindex $box 4]
-}
+lassign [overflow_count $congestion] overflow_edges overflow_tracks
 note_value "gcell edges over capacity" $overflow_edges
 note_value "  tracks over capacity" $overflow_tracks
+note_value "  crowded edges, summed usage over summed capacity" [llength [crowded_boxes $congestion]]
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $report_dir/global_route_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $report_dir/global_route_hold_paths.txt

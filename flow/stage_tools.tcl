@@ -202,24 +202,47 @@ proc note_clocks {networks} {
 #------------------------------------------------------------------------------
 # Global-route overflow
 #------------------------------------------------------------------------------
-# Gcells over their capacity in a congestion report: {x0 y0 x1 y1 tracks}
-# in microns, one for each entry whose usage exceeds its capacity
+# Gcell edges over their capacity in a congestion report, one for each
+# entry: {x0 y0 x1 y1 tracks crowded} in microns, with the tracks over
+# capacity from the entry's congestion field. The usage and capacity fields
+# sum the layers of the edge's direction, so one layer can be over while the
+# sums are not; crowded is 1 where the sums are over too. An entry that
+# cannot be read stops the stage.
 proc overflow_boxes {report} {
     set boxes {}
-    set capacity 0
-    set usage 0
     set file [open $report]
-    foreach line [split [read $file] \n] {
-        if {[regexp {capacity:([0-9]+) usage:([0-9]+)} $line -> capacity usage]} continue
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]
-            && $usage > $capacity} {
-            lappend boxes [list $x0 $y0 $x1 $y1 [expr {$usage - $capacity}]]
-        }
-        set capacity 0
-        set usage 0
-    }
+    set text [read $file]
     close $file
+    set tracks ""
+    foreach line [split $text \n] {
+        if {[regexp {comment: capacity:([0-9]+) usage:([0-9]+) congestion:([0-9]+)} $line -> capacity usage tracks]} continue
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            if {$tracks eq ""} { error "overflow: an entry of $report has no capacity, usage and congestion" }
+            if {$tracks > 0} { lappend boxes [list $x0 $y0 $x1 $y1 $tracks [expr {$usage > $capacity}]] }
+            set tracks ""
+        }
+    }
+    if {[llength [regexp -all -inline {violation type:} $text]] != [llength [regexp -all -inline {bbox = } $text]]} {
+        error "overflow: not every entry of $report could be read"
+    }
     return $boxes
+}
+
+# Edges and tracks over capacity in a congestion report
+proc overflow_count {report} {
+    set edges 0
+    set tracks 0
+    foreach box [overflow_boxes $report] {
+        incr edges
+        incr tracks [lindex $box 4]
+    }
+    return [list $edges $tracks]
+}
+
+# The crowded edges alone, those whose summed usage exceeds the summed
+# capacity
+proc crowded_boxes {report} {
+    return [lsearch -all -inline -index 5 [overflow_boxes $report] 1]
 }
 
 # Movable standard cells whose middle lies within reach (um) of a box
@@ -252,17 +275,17 @@ proc cells_near {boxes reach} {
 # Spreading at the overflow. The router ends its rounds once no gcell edge
 # is short of real tracks, and leaves edges over the capacity that the layer
 # adjustment keeps for pin access. Each round gives the cells in and beside
-# such gcells one more empty site on each side, up to spread_padding sites
+# the crowded edges one more empty site on each side, up to spread_padding sites
 # (kept for every later legalisation), legalises, and routes the moved cells'
 # nets again; rounds end when no gcell is over capacity or no cell is left
 # to pad.
 proc spread_at_overflow {report rounds} {
-    set start [llength [overflow_boxes $report]]
+    set start [llength [crowded_boxes $report]]
     for {set round 1} {$round <= $rounds} {incr round} {
-        set boxes [overflow_boxes $report]
+        set boxes [crowded_boxes $report]
         if {![llength $boxes]} break
         # Padding adds to the crowding where overflow is wide: stop once a
-        # round leaves more gcells over capacity than the first route did
+        # round leaves more crowded edges than the first route did
         if {$round > 1 && [llength $boxes] > $start} break
         set by_sites [dict create]
         foreach inst [cells_near $boxes $::spread_reach] {
@@ -279,8 +302,9 @@ proc spread_at_overflow {report rounds} {
         }
         detailed_placement -max_displacement $::spread_displacement
         global_route -end_incremental
-        note [format "  spreading round %2d: %5d cells padded, %4d gcells over capacity" \
-            $round [llength [concat {*}[dict values $by_sites]]] [llength [overflow_boxes $report]]]
+        lassign [overflow_count $report] edges tracks
+        note [format "  spreading round %2d: %5d cells padded, %4d crowded edges, %4d edges over capacity" \
+            $round [llength [concat {*}[dict values $by_sites]]] [llength [crowded_boxes $report]] $edges]
     }
 }
 set ::spread_padded [dict create]

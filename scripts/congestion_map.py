@@ -57,12 +57,15 @@ def read_congestion(report_path):
     with open(report_path) as report:
         text = report.read()
     edges = []
-    pattern = re.compile(r"violation type: (\S+) congestion.*?capacity:(\d+) usage:(\d+).*?"
+    # The congestion field is the edge's overflow in tracks. Usage and
+    # capacity sum the layers of one direction, so they can tie while one
+    # layer is over: they do not decide.
+    pattern = re.compile(r"violation type: (\S+) congestion.*?congestion:(\d+)\s*\n.*?"
                          r"bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\)", re.S)
-    for kind, capacity, usage, x0, y0, x1, y1 in pattern.findall(text):
-        if int(usage) <= int(capacity):
+    for kind, tracks, x0, y0, x1, y1 in pattern.findall(text):
+        if int(tracks) <= 0:
             continue
-        edges.append((kind, int(usage) - int(capacity), float(x0), float(y0), float(x1), float(y1)))
+        edges.append((kind, int(tracks), float(x0), float(y0), float(x1), float(y1)))
     if text.count("violation type") != len(pattern.findall(text)):
         raise SystemExit(f"congestion map: not every entry of {report_path} could be read")
     return edges
