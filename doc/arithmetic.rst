@@ -1,6 +1,6 @@
-===================================
+==================================
 Hydraulic model engine: arithmetic
-===================================
+==================================
 
 .. sectnum::
 
@@ -155,7 +155,7 @@ and a ONE_WAY orifice with dp < 0, gives Q = 0 and G = 0 and sets no status
 bit. An orifice with ENABLE clear gives nothing. The clamp of dp sets no
 status bit.
 
-Q is close to COEF x A/65536 x |dp| / sqrt(u) / sqrt(D) / 4 in flow units,
+Q is close to COEF x A/65536 x \|dp\| / sqrt(u) / sqrt(D) / 4 in flow units,
 and G = 2^7 x Q/dp in compliance units below dp_laminar and half of that
 above it, which is the slope of the flow in each region.
 

@@ -1,6 +1,6 @@
-======================================
+=====================================
 Hydraulic model engine: design review
-======================================
+=====================================
 
 .. sectnum::
 
@@ -110,8 +110,10 @@ the model of the same commit in the CI run named in the README.
      - K is summed in band P, so fewer bits cross. The port-0 write bus is
        shared by all macros and runs through the edge margins.
      - Global-route congestion at the first placement, in the table of runs.
-     - Routed clean: 30 overflowing edges left at global route (89 in R25),
-       no router marker and no DRC fault on the frozen outline (R42). The
+     - Routed clean: 47 overflowing edges left at global route (R42's
+       layout counted anew in R43; 30 by the earlier count, which left out
+       edges over on one layer only), no router marker and no DRC fault on
+       the frozen outline (R42). The
        overflow is listed in the document Hydraulic model engine: integration notes,
        section Open items.
    * - DR-9

@@ -195,20 +195,28 @@ Global-route capacity, met1 / met2   0.45 / 0.35   0.30 / 0.30
 
 Taller bands and a lower placement density were tried and drew more logic
 into the crowded bands, so they were not kept. On the layout of run R42,
-the first global route leaves 106 edges over their adjusted capacity; the
-stage then pads the cells round those edges and moves them a little, round
-by round, which leaves 26 edges, and the repairs that follow end it at 30,
-none short of tracks (R25: 89). Detailed routing ends with no marker. A
-fresh global route of the whole spread and repaired placement gave 94
-edges, so the stage keeps the incremental one. The edges gather at the
-east end of the area band, whose logic (mostly orifice-pipe arithmetic and
-its buffers) sends every wire eastward, and at the north-east corner of the
-cam memory. The router stops its rounds once no edge is short of tracks, so
-what remains is overflow into the reserve for pin access. Density caps, a
-lane along the area band, routability-driven placement and other layer
-adjustments were tried (runs R19 to R24) and each placed or routed worse;
-spreading at the overflow (runs R26 to R33) took it from 89 to 30 edges. The
-overflow stands as an open item; its maps lie in runs/images.
+the first global route leaves 174 edges over their adjusted capacity; the
+stage then pads the cells round the crowded edges (those over on the summed
+layers of their direction) and moves them a little, round by round, which
+leaves 36 edges, and the repairs that follow end it at 47 (48 tracks), none
+short of tracks. Up to R42 the flow counted the crowded edges alone (30 at
+the end, 89 in R25); run R43 counts every edge. Detailed routing ends with
+no marker. A fresh global route of the whole spread and repaired placement
+left more edges than the incremental routes, so the stage keeps the
+incremental one. 21 of the 47 edges gather at the east end of the area
+band, a dead end between two memories whose logic (mostly orifice-pipe
+arithmetic and its buffers) sends every wire eastward on met1 and met3; its
+cells are no denser than elsewhere (42% against 56% north of the cam). The
+rest are single edges, one at the north-east corner of the cam memory. The
+router stops its rounds once no edge is short of tracks, so what remains is
+overflow into the reserve for pin access. Density caps, a lane along the
+area band, routability-driven placement and other layer adjustments were
+tried (runs R19 to R24) and each placed or routed worse; spreading at the
+overflow (runs R26 to R33) brought it to its present level; more spreading
+rounds, spreading after repair and a narrower repair (runs R44 to R49) either
+routed worse or, at 29 edges, left a layout on which the ECO stage's clock
+balance did not settle. The overflow stands as an open item; its maps lie
+in runs/images.
 
 Clock tree
 ==========

@@ -1,6 +1,6 @@
-=============================================
+=========================================
 Hydraulic model engine: integration notes
-=============================================
+=========================================
 
 .. sectnum::
 
@@ -369,7 +369,7 @@ Running the views
 
 In the build that made the layout, ``make views`` and ``make timing-reports``
 need nothing else. ``VIEW_RUN=Rnn`` names the run in the generated documents
-and defaults to the last row of the table of runs. In a copy of a build, the
+and defaults to the last sign-off row of the table of runs. In a copy of a build, the
 content stamps still name the folder of the original build, so make is given
 the routed results as old:
 ``make BUILD=COPY -o COPY/pd/final.odb -o COPY/pd/final.def -o COPY/pd/final.gds views``.
@@ -405,13 +405,16 @@ The items below are open on the layout of run R42.
   wire off met3 and met4, most of them with one or two vias there. Three
   nets have both. The rule is assigned to every trunk net. The check fails,
   although sign-off passes its routing and DRC checks.
-- Global-route overflow. The global route of run R42 ended with 30 gcell
-  edges (31 tracks) over their adjusted capacity, none short of tracks, at
-  the east end of the band between the two area memories and at the
-  north-east corner of the cam memory. The first global route left 106 such
-  edges, and spreading the cells at the overflow took them to 26 before the
-  repairs that follow. Detailed routing closed with no router violation, and
-  sign-off read no DRC fault, no open and no short.
+- Global-route overflow. The global route of run R42 ended with 47 gcell
+  edges (48 tracks) over their adjusted capacity, none short of tracks, 21
+  of them at the east end of the band between the two area memories and the
+  rest single edges, among them the north-east corner of the cam memory. The
+  first global route left 174 such edges, and spreading the cells at the
+  overflow took them to 36 before the repairs that follow. (Up to R42 the
+  flow counted only the edges over on the summed layers of one direction,
+  30 at the end; run R43 rebuilt the layout and counted every edge.)
+  Detailed routing closed with no router violation, and sign-off read no
+  DRC fault, no open and no short.
 - Parasitics of the views. The flow's extraction, from which the SPEF files
   and models are written, reads slower than the sign-off command's. The
   worst clk setup slack at ss_100C_1v60 is +0.086 ns with it and +0.285 ns

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Hydraulic model engine: ports and registers
-==========================================
+===========================================
 
 .. sectnum::
 
@@ -264,16 +264,16 @@ Memory words
 The engine reads the memory words below. Bits not named are stored and read
 back, and the engine ignores them.
 
-=============== ========== ===============================================================
-Memory          Bits       Content
-=============== ========== ===============================================================
-BULK_EVEN/ODD   [22:0]     K at pressure row r and temperature column c, at word
-                           (r / 2) x 32 + c of the even (r even) or odd memory
-DENSITY_EVEN/ODD [22:0]    Density, arranged as K
-AREA            [15:0]     Area factor of curve n at point i, word n x 64 + i
-CAM             [15:0]     Plunger lift at cam point i, unsigned
-CAM             [31:16]    Plunger lift per cam count at point i, signed, 8 fraction bits
-=============== ========== ===============================================================
+================ ========== ===============================================================
+Memory           Bits       Content
+================ ========== ===============================================================
+BULK_EVEN/ODD    [22:0]     K at pressure row r and temperature column c, at word
+                            (r / 2) x 32 + c of the even (r even) or odd memory
+DENSITY_EVEN/ODD [22:0]     Density, arranged as K
+AREA             [15:0]     Area factor of curve n at point i, word n x 64 + i
+CAM              [15:0]     Plunger lift at cam point i, unsigned
+CAM              [31:16]    Plunger lift per cam count at point i, signed, 8 fraction bits
+================ ========== ===============================================================
 
 The pressure row of a pressure p is p[22:18], so each row spans 128 bar.
 

@@ -1,6 +1,6 @@
-=========================================
+=======================================
 Hydraulic model engine: reference model
-=========================================
+=======================================
 
 .. sectnum::
 

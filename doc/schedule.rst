@@ -1,6 +1,6 @@
-========================================
+======================================
 Hydraulic model engine: frame schedule
-========================================
+======================================
 
 .. sectnum::
 

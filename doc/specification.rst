@@ -115,8 +115,8 @@ event is flagged when the needle arrives at a limit that it was not at before
 the sub-step.
 
 Each orifice uses one reciprocal square root for both outputs. With
-u = max(|dp|, DP_LAMINAR) and r = 1/sqrt(u), the flow is proportional to
-COEF x area x sign(dp) x |dp| x r / sqrt(density) and the conductance to
+u = max(\|dp\|, DP_LAMINAR) and r = 1/sqrt(u), the flow is proportional to
+COEF x area x sign(dp) x \|dp\| x r / sqrt(density) and the conductance to
 COEF x area x r / sqrt(density), halved above DP_LAMINAR. The products that do
 not depend on the density factor are formed first, so that the density factor
 arrives last.

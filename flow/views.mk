@@ -13,8 +13,8 @@ VIEW_MODES     := func shift
 VIEWS_ENV       = $(PD_ENV) PD_VIEWS_DIR=$(VIEWS_DIR)
 
 # The run that made the layout, named in the generated documents: the last
-# row of runs/runs.csv unless given on the command line
-VIEW_RUN       ?= $(shell tail -n 1 runs/runs.csv | cut -d, -f1)
+# sign-off row of runs/runs.csv unless given on the command line
+VIEW_RUN       ?= $(shell awk -F, '$$4 == "signoff" { run = $$1 } END { print run }' runs/runs.csv)
 
 # Committed pin order and generated records
 PINS_DOC       ?= doc/pins

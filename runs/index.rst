@@ -5,7 +5,8 @@ Hydraulic model engine runs
 The table of runs is runs.csv, one row a run: the stage reached, setup WNS
 and TNS at ss_100C_1v60 with the long-life grade (placement-wire estimate
 before routing), hold WNS where the stage times hold, global-route overflow
-in gcell edges, the router's DRC count and the cell area. A record below is
+in gcell edges (up to R42 only the edges over on the summed layers of one
+direction, from R43 every edge over capacity; see R43), the router's DRC count and the cell area. A record below is
 kept for each run that decided something, failed ones too.
 
 ========= ==================================================================
@@ -33,6 +34,7 @@ R25       make signoff on a clean clone, the layout of release 1.0
 R26-R33   The loads of the tree's top, and spreading at overflow
 R34-R39   The clock-net transition mended on the routed database
 R40-R42   make signoff on a clean clone, the release layout
+R43-R49   The overflow counted anew, and spreading once more
 ========= ==================================================================
 
 The hand-off timing reports of R42 are excerpted in timing_reports.rst, and

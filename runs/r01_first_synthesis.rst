@@ -1,6 +1,6 @@
-=====================================
+====================================
 R01: first synthesis, count of pipes
-=====================================
+====================================
 
 The first synthesis of the full RTL, with two orifice pipes, gave 87,101
 cells and 14,335 registers, and 2,593,790 um² with the seven macros. The

@@ -1,6 +1,6 @@
-============================================
+==============================================
 R02: first placement on the designed floorplan
-============================================
+==============================================
 
 The first run through detailed placement used a netlist of 87,212 cells and
 974,714 um² of cells with scan flip-flops. The plan's outline of 1,460 x

@@ -1,6 +1,6 @@
-==================================
+=================================
 R03, R04: RTL timing at placement
-==================================
+=================================
 
 The long paths were fixed in the RTL while placement was the last stage, run
 by run, each change judged on the placed design at ss_100C_1v60 with the

@@ -1,6 +1,6 @@
-=====================================
+=========================
 R05: first whole sign-off
-=====================================
+=========================
 
 The first routed layout was signed off whole, however dirty, with the
 sign-off command at every corner and in both modes. It took 26 minutes on

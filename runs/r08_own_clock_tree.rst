@@ -1,6 +1,6 @@
-=====================================================
+===============================================
 R08: sign-off with the project's own clock tree
-=====================================================
+===============================================
 
 The layout of commit 2bce471 was signed off whole and recorded. Its flow
 builds the clk tree to the trunk plan (the floorplan document, section Clock

@@ -1,6 +1,6 @@
-==================================================
+================================================
 R09: output buffers; stopped on two small misses
-==================================================
+================================================
 
 The layout of commit abd42e5, whose tree stage buffers the output ports
 too, was signed off whole. The run was stopped after 560 s, once two checks

@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 R11: clock gates as leaves, no delay cell above the leaves
-=========================================================
+==========================================================
 
 Run R10 left 38 of 1,149 trunk nets off the trunk rule. On its layout the
 faults fall into three kinds, read from the routed wires of each net:

@@ -1,6 +1,6 @@
-=======================================================
+====================================================
 R12: trunk nets routed first, and no taper asked for
-=======================================================
+====================================================
 
 The 21 trunk nets that R11 left off the rule have no wire off met3 and met4
 but a few pieces at the default width, 0.6 to 8 um long. In the routed DEF

@@ -1,6 +1,6 @@
-===================================================
+=====================================================
 R13: balance delay cells placed away from their cells
-===================================================
+=====================================================
 
 R11 showed that sizing alone leaves the skew at 0.82 ns. The balance got
 delay cells back, only in front of sectors and regions (and, on the routed

@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 R14: small leaves joined, clock cells padded; route stopped
-==========================================================
+===========================================================
 
 Two changes were tried against the four early sinks and the narrow wire near
 pins of R13, with the hub row back on the roots' trunks:

@@ -1,6 +1,6 @@
-=======================================================
+======================================================
 R15: roots halfway, slew at the far pins, early leaves
-=======================================================
+======================================================
 
 The hand-off timing reports of R10 showed 44 clock pins over the
 specification's 0.5 ns transition at ss_100C_1v60: root and hub outputs,

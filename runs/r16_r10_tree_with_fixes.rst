@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 R16: the tree of R10 with the same fixes, for comparison
-=====================================================
+========================================================
 
 To see what the gate leaves of R11 to R15 gain, the tree of R10, with its
 group level and gate copies above the leaves, was built again with the

@@ -1,6 +1,6 @@
-=====================================================
+==============================================
 R17: relay buffers on the trunk; route stopped
-=====================================================
+==============================================
 
 R15 left 52 clock pins over the 0.5 ns transition limit at the top of the
 tree. The head, at the clk pin, drove eight inverting roots whose inputs

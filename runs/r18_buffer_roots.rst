@@ -1,6 +1,6 @@
-====================================================
+====================================
 R18: clock buffers as roots and hubs
-====================================================
+====================================
 
 An inverter's input loads its driver with about 0.034 pF, a clock buffer's
 with 0.0075 pF. With clock buffers as roots and hubs (the head a buffer, so

@@ -1,6 +1,6 @@
-==============================================
+========================================
 R19 to R24: the global route's hot spots
-==============================================
+========================================
 
 Run R10 ended global routing with 82 gcell edges over their adjusted
 capacity, and detailed routing led one net (net26451, 258 um between its

@@ -1,6 +1,6 @@
-==========================================================
+======================================================
 R25: make signoff on a clean clone, the release layout
-==========================================================
+======================================================
 
 Commit ddd616d was cloned into an empty folder, with an empty build folder,
 and ``make signoff THREADS=8`` rebuilt synthesis, every layout stage, the

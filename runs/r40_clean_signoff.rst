@@ -111,12 +111,15 @@ Static IR drop                  0.05%        0.047%       0.047%
 Cell area (um2)                 1,052,680    1,080,700    1,083,963
 Timed / excepted endpoints      66,219 /     70,137 /     70,136 /
                                 11,742       15,660       15,658
-Global-route overflow           82 edges     89 edges     30 edges
+Global-route overflow [2]_      82 edges     89 edges     30 edges
 clk insertion (own check)       3.386 ns     3.194 ns     3.279 ns
 clk skew (own check)            0.549 ns     0.545 ns     0.538 ns
 clk transition (own check)      0.634 ns     0.616 ns     0.470 ns
 Trunk nets off the rule         38 of 1,149  14 of 528    63 of 783
 =============================== ============ ============ ============
+
+.. [2] Edges over on the summed layers of one direction only. Counted over
+   every edge, R42's layout has 47 (48 tracks); see the record of R43.
 
 Setup slack falls from +0.454 to +0.285 ns, at a register path inside the
 property unit's corner-weight multiplier, and the port registers' spread

@@ -41,3 +41,10 @@ R39,2026-12-23,b539af7 + ECO change,eco,,,0.057,0.0,0.065,30,0,"R38 and setup mi
 R40,2026-12-23,eb45528,signoff,83276,1084000,0.285,0.0,0.066,30,0,"clean make signoff of R39's flow: 27 checks pass; clocks fails on the clock-pin slew at typical (178.5 ps at 4 pins of the gate copy that the setup step made an sdlclkp_1) and record on moved figures; own checks: insertion 3.279 ns, skew 0.538 ns, transition 0.470 ns pass, trunk wiring 63 of 782 fails; scan shift, four-state, floorplan pass"
 R41,2026-12-23,6e33758,signoff,83276,1083963,0.285,0.0,0.066,30,0,"clean make signoff: 28 sign-off checks pass, record fails on power and excepted endpoints moved from R25 (then recorded); own checks: insertion 3.279 ns, skew 0.538 ns, transition 0.470 ns pass, trunk wiring 63 of 783 fails; scan shift, four-state and floorplan pass"
 R42,2026-12-23,19d6d39,signoff,83276,1083963,0.285,0.0,0.066,30,0,"clean make signoff with R41's record: SIGNOFF PASS, 29 checks; own checks: insertion 3.279 ns, skew 0.538 ns, transition 0.470 ns pass, trunk wiring 63 of 783 fails (pending row); scan shift, four-state and floorplan pass; same DEF as R41"
+R43,2026-12-24,f8db1a4,eco,83276,1083963,0.086,0.0,0.065,47,0,"R42's layout rebuilt cell for cell, overflow counted from every congestion entry: 47 edges (48 tracks), of which 30 crowded (R42's 30 was that count); first route 174; flow figures on extracted wires, clk arrivals 2.741 to 3.279 ns"
+R44,2026-12-24,f8db1a4,global_route,,,0.012,0.0,0.101,134,,"spreading at every edge over capacity, not only the crowded ones: best round 50, end 134; not kept"
+R45,2026-12-24,f8db1a4,global_route,,,-0.537,-2.004,0.090,1338,,"spreading rounds as trials taken back when no better, and spreading after repair: stopped at the 200-edge limit (1,614 with repair limited to failing paths); not kept"
+R46,2026-12-24,f8db1a4,global_route,,,-1.178,-3.424,0.098,135,,"trials with four rounds' patience, spreading after repair too: 135, setup lost to moved late cells; after repair only 813, 30 rounds of four sites 1,075; not kept"
+R47,2026-12-24,f8db1a4,global_route,,,0.135,0.0,0.100,37,,"repair at global route limited to the cells of failing paths: 95 after repair fell to 50, end 37, setup at global route +0.135 (R43 +0.514); with 30 rounds 91; not kept"
+R48,2026-12-24,f8db1a4,eco,,,0.072,0.0,-0.030,29,0,"30 spreading rounds: 13 after spreading, 29 at the end; routed clean, but the ECO's clock balance did not settle: clk arrivals to 3.546 ns over the 3.5 ns limit, hold -0.030 at ff_n40C_1v95; not kept"
+R49,2026-12-24,f8db1a4,global_route,,,0.325,0.0,0.097,28,,"R48 with 10 more spreading rounds after antenna repair: 19 after one round, 28 at the end; not kept"

@@ -57,7 +57,7 @@ typical-only views and are estimates.
 | Clock-pin slew at typical | at most 150 ps | 143.98 ps |
 | Clock trunk rule | zero nets off met3/met4 or below double width | 63 of 783 trunk nets with some wire off the rule (own check, **fails**) |
 | Slew, load, fanout | 0.8 ns data | pass |
-| Global-route overflow | none before detailed routing | 30 gcell edges over the adjusted capacity, none short of tracks (**open**) |
+| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks, counted on R42's layout in R43 (**open**) |
 | Router markers, antenna, DRC | none | none |
 | LVS, gate-level simulation, equivalence, rtl | pass | pass |
 | Power at the workload | | 123.12 mW, an estimate |
@@ -89,7 +89,8 @@ and two relay buffers on the longest root trunks (runs R34 to R39). The 52
 clock pins over the transition limit in R25 are none in R42. Insertion margin
 is 0.221 ns (R25: 0.306 ns, R10: 0.114 ns) and hold at ff_n40C_1v95
 +0.066 ns (R25: 11 ps, R10: 28 ps). Spreading cells at the first global
-route's overflow took the overflow from 89 edges (R25) to 30.
+route's overflow lowered the overflow from R25's; on R42's layout it ends
+at 47 edges.
 
 ## Open
 
@@ -101,13 +102,20 @@ route's overflow took the overflow from 89 edges (R25) to 30.
   balance adds after the transition repair raised it again. Because this
   check fails, `make signoff` exits with status 2 after the sign-off
   command's SIGNOFF PASS.
-- Global-route overflow: 30 gcell edges over the adjusted capacity, each by
-  one or two tracks, none short of tracks, at the east end of the area band,
-  the cam memory's corner and a few single edges (runs/images). Detailed
-  routing is clean. Six placement and capacity attempts (R19 to R24) did
-  worse; spreading at the overflow (R26 to R33) took it from 89 to 30 and
-  levels off there, and a fresh global route of the spread placement gave
-  94.
+- Global-route overflow: 47 gcell edges (48 tracks) over the adjusted
+  capacity, none short of tracks, 21 of them at the east end of the area
+  band and the rest single edges (runs/images). Up to R42 the flow counted
+  only the edges over on the summed layers of one direction and reported 30;
+  run R43 rebuilt R42's layout and counts every edge (runs/r43_overflow_count.rst).
+  Detailed routing is clean. Six placement and capacity attempts (R19 to
+  R24) did worse; spreading at the overflow (R26 to R33) brought it to this
+  level. More spreading rounds, spreading after repair and a narrower
+  repair (R44 to R49) either ended higher or, at 29 edges (R48), left a
+  layout on which the ECO stage's clock balance did not settle (insertion
+  3.546 ns, hold -0.030 ns), so none was kept.
+- The ECO stage's clock balance settles on R42's layout in four rounds but
+  raised the latest arrivals round after round on R48's (a probe's finding,
+  runs R43 to R49): a changed placement may need a different balance.
 - The relays and the balance that follows them add about 0.2 ns to the
   latest clock branches: insertion margin is 0.221 ns, where R25 had 0.306
   ns.
