@@ -34,7 +34,7 @@ R25       make signoff on a clean clone, the layout of release 1.0
 R26-R33   The loads of the tree's top, and spreading at overflow
 R34-R39   The clock-net transition mended on the routed database
 R40-R42   make signoff on a clean clone, the release layout
-R43-R49   The overflow counted anew, and spreading once more
+R43-R50   The overflow counted anew, spreading once more, make signoff
 ========= ==================================================================
 
 The hand-off timing reports of R42 are excerpted in timing_reports.rst, and

@@ -1,5 +1,5 @@
 =======================================================
-R43 to R49: the overflow count, and spreading once more
+R43 to R50: the overflow count, and spreading once more
 =======================================================
 
 R43 rebuilds the layout of R42 from commit f8db1a4 and counts the global
@@ -114,3 +114,18 @@ Findings
 R43's layout remains the release layout; the overflow of 47 edges (48
 tracks) stays open, and detailed routing on it closes with no router
 violation and no DRC fault at sign-off (R42).
+
+R50: make signoff at the new count
+==================================
+
+``make signoff`` on a clean clone of commit dc0614b, with an empty build
+folder and THREADS=4, took 46 minutes and wrote a final DEF equal byte for
+byte to R43's. The sign-off command ended SIGNOFF PASS with 29 checks
+(setup +0.285 ns, hold +0.066 ns at ff_n40C_1v95, power 123.12 mW, 70,136
+timed and 15,658 excepted endpoints, the record 17 of 17), and the project's
+checks read as in R42: clk insertion 3.279 ns, skew 0.538 ns, clock
+transition 0.470 ns over 19,576 pins, scan shift through the eight chains,
+four-state outputs and 28 of 28 floorplan and scan targets pass, and the
+trunk wiring check fails on 63 of 783 nets, so make exits 2. The global
+route stage reports 174 edges after the first route, 47 (48 tracks) at the
+end, 30 of them crowded.

@@ -32,6 +32,14 @@ whose DEF R42 equals. CI (`make ci`) passed on a clean clone of commit
 Release 1.0 (tag v1.0, run R25) is replaced: its clock tree missed the
 transition limit on 52 pins.
 
+Since the release, the global route stage counts every gcell edge over
+capacity (run R43): R42's layout has 47, not the 30 given before. The
+layout itself is unchanged: `make signoff` on a clean clone of commit
+dc0614b (run R50, 46 min) wrote the same final DEF and again ended SIGNOFF
+PASS with 29 checks and the same figures, with the trunk wiring check
+failing as in R42, and `bash .ci/run` passed on a clean clone of the same
+commit with an empty HOME (10 passed, 0 failed).
+
 ## Targets and results
 
 Every figure comes from run R42, the layout that commit 19d6d39 builds. The
