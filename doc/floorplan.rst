@@ -211,11 +211,13 @@ rest are single edges, one at the north-east corner of the cam memory. The
 router stops its rounds once no edge is short of tracks, so what remains is
 overflow into the reserve for pin access. Density caps, a lane along the
 area band, routability-driven placement and other layer adjustments were
-tried (runs R19 to R24) and each placed or routed worse; spreading at the
-overflow (runs R26 to R33) brought it to its present level; more spreading
-rounds, spreading after repair and a narrower repair (runs R44 to R49) either
-routed worse or, at 29 edges, left a layout on which the ECO stage's clock
-balance did not settle. The overflow stands as an open item; its maps lie
+tried (runs R19 to R24) and each placed or routed worse; the lane, tried
+again at 20, 30 and 40 um on the present flow (run R51), left 396 to 499
+edges, since the band's logic moved into the open logic north of the cam;
+spreading at the overflow (runs R26 to R33) brought it to its present
+level; more spreading rounds, spreading after repair and a narrower repair
+(runs R44 to R49) either routed worse or, at 29 edges, left a layout on
+which the ECO stage's clock balance did not settle. The overflow stands as an open item; its maps lie
 in runs/images.
 
 Clock tree

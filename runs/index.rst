@@ -34,8 +34,9 @@ R25       make signoff on a clean clone, the layout of release 1.0
 R26-R33   The loads of the tree's top, and spreading at overflow
 R34-R39   The clock-net transition mended on the routed database
 R40-R42   make signoff on a clean clone, the release layout
-R43-R50   The overflow counted anew, spreading once more, make signoff
+R43-R51   The overflow counted anew, spreading once more, make signoff, the
+          area band lane again
 ========= ==================================================================
 
 The hand-off timing reports of R42 are excerpted in timing_reports.rst, and
-the maps of the global route's overflow of R10, R25 and R42 lie in images/.
+the maps of the global route's overflow of R10, R25, R42 and R51 lie in images/.

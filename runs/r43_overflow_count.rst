@@ -1,6 +1,6 @@
-=======================================================
-R43 to R50: the overflow count, and spreading once more
-=======================================================
+===================================================================
+R43 to R51: the overflow count, spreading once more, the band lane
+===================================================================
 
 R43 rebuilds the layout of R42 from commit f8db1a4 and counts the global
 route's overflow anew. R44 to R49 start from the same clock tree (the tree
@@ -129,3 +129,34 @@ four-state outputs and 28 of 28 floorplan and scan targets pass, and the
 trunk wiring check fails on 63 of 783 nets, so make exits 2. The global
 route stage reports 174 edges after the first route, 47 (48 tracks) at the
 end, 30 of them crowded.
+
+R51: a lane along the area band, on the present flow
+====================================================
+
+R20 had cleared the middle of the band between the area memories with a
+26 um keep-out and placed and routed worse. Since then the tree, the
+spreading and the repair have changed, and 21 of R43's 47 edges still lie
+at the band's east end, so R51 tried the lane again on commit 6f83424: a
+hard keep-out along the middle of the band, over the memories' width, made
+by the procedure that cuts band P's corridor, with its rows removed; the
+band's logic keeps a strip along each memory's data edge. Three widths were
+run from the floorplan to the end of the global route stage, THREADS=4:
+
+============ ============= ============= ============= ============ ==========
+Lane width   First route   After repair  End of stage  Setup (ns)   Hold at ff
+============ ============= ============= ============= ============ ==========
+20 um        397           479           396           +0.364       +0.101
+30 um        502           627           499           +0.747       +0.101
+40 um        411           487           421           +0.626       +0.103
+(R43, none)  174           95            47            +0.514       +0.100
+============ ============= ============= ============= ============ ==========
+
+In each, the first spreading round raised the count of crowded edges, so
+the stage stopped spreading after one round. The band itself is nearly
+clear, but the cells it no longer holds went to the open logic east of the
+area memories and north of the cam memory, where the cells were already the
+densest (56%, R43), and that region now overflows over some 200 um by 300
+um (runs/images/r51_congestion.png, drawn by scripts/congestion_map.py from
+the 30 um run's congestion report). As in R20, a lane moves the overflow
+and multiplies it; none was kept, and the floorplan is unchanged.
+

@@ -49,3 +49,4 @@ R47,2026-12-24,f8db1a4,global_route,,,0.135,0.0,0.100,37,,"repair at global rout
 R48,2026-12-24,f8db1a4,eco,,,0.072,0.0,-0.030,29,0,"30 spreading rounds: 13 after spreading, 29 at the end; routed clean, but the ECO's clock balance did not settle: clk arrivals to 3.546 ns over the 3.5 ns limit, hold -0.030 at ff_n40C_1v95; not kept"
 R49,2026-12-24,f8db1a4,global_route,,,0.325,0.0,0.097,28,,"R48 with 10 more spreading rounds after antenna repair: 19 after one round, 28 at the end; not kept"
 R50,2026-12-24,dc0614b,signoff,83276,1083963,0.285,0.0,0.066,47,0,"clean make signoff at the new overflow count: SIGNOFF PASS, 29 checks, final DEF equal to R43's; own checks: insertion 3.279 ns, skew 0.538 ns, transition 0.470 ns pass, trunk wiring 63 of 783 fails (pending row); scan shift, four-state and floorplan pass; 46 min"
+R51,2026-12-24,6f83424 + lane,global_route,,,0.364,0.0,0.101,396,,"a hard lane along the middle of the area band, as in R20, at 20, 30 and 40 um: 396, 499 and 421 edges at the end of the stage (first route 397, 502, 411; R43: 174 and 47); the band clears, its logic moves north of the cam memory and that region overflows; not kept"

@@ -120,7 +120,10 @@ at 47 edges.
   level. More spreading rounds, spreading after repair and a narrower
   repair (R44 to R49) either ended higher or, at 29 edges (R48), left a
   layout on which the ECO stage's clock balance did not settle (insertion
-  3.546 ns, hold -0.030 ns), so none was kept.
+  3.546 ns, hold -0.030 ns), so none was kept. A lane along the middle of the area band, tried in R20
+  and again at 20, 30 and 40 um on the present flow (R51), clears the band
+  but moves its logic north of the cam memory, where 396 to 499 edges
+  then overflow (runs/images/r51_congestion.png).
 - The ECO stage's clock balance settles on R42's layout in four rounds but
   raised the latest arrivals round after round on R48's (a probe's finding,
   runs R43 to R49): a changed placement may need a different balance.
