@@ -16,6 +16,14 @@ The picture shows the routed layout of run R42.
 
 ## Release 1.1
 
+The block is not signed off. The sign-off command ends SIGNOFF PASS on the
+release layout, but the specification also asks for the project's clock
+trunk wiring check to pass and for no global-route overflow before detailed
+routing, and neither is met: both stand in signoff/pending with their best
+figures and causes after the attempts recorded in runs/ (see Open below).
+The hand-off and the release go on from the best routed database, that of
+run R42.
+
 Release 1.1 is tagged v1.1. Its layout is that of commit 19d6d39, run R42,
 rebuilt from a clean clone with an empty build folder by `make signoff`,
 which ends SIGNOFF PASS with every sign-off check passing (29 checks). Of the
@@ -110,7 +118,7 @@ at 47 edges.
   balance adds after the transition repair raised it again. Because this
   check fails, `make signoff` exits with status 2 after the sign-off
   command's SIGNOFF PASS.
-- Global-route overflow: 47 gcell edges (48 tracks) over the adjusted
+- Global-route overflow (signoff/pending): 47 gcell edges (48 tracks) over the adjusted
   capacity, none short of tracks, 21 of them at the east end of the area
   band and the rest single edges (runs/images). Up to R42 the flow counted
   only the edges over on the summed layers of one direction and reported 30;
