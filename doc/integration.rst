@@ -395,7 +395,10 @@ parameter registers are cleared by rst_n and must be loaded again.
 Open items
 ==========
 
-The items below are open on the layout of run R42.
+The items below are open on the layout of run R42. The first two are targets
+of the specification that the layout misses; they stand in signoff/pending,
+and the block is therefore not signed off, although the sign-off command ends
+SIGNOFF PASS.
 
 - Clock trunk wiring. 63 of 783 trunk nets are off the trunk rule (double
   width and spacing on met3 and met4) in the clock check of run R42. 48 of
