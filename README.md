@@ -47,6 +47,9 @@ dc0614b (run R50, 46 min) wrote the same final DEF and again ended SIGNOFF
 PASS with 29 checks and the same figures, with the trunk wiring check
 failing as in R42, and `bash .ci/run` passed on a clean clone of the same
 commit with an empty HOME (10 passed, 0 failed).
+Run R51 tried a lane along the area band once more (not kept; see Open),
+and signoff/pending now lists the global-route overflow beside the trunk
+wiring, as targets of the specification that the layout misses.
 
 ## Targets and results
 
