@@ -115,7 +115,11 @@ the model of the same commit in the CI run named in the README.
        edges over on one layer only), no router marker and no DRC fault on
        the frozen outline (R42). The
        overflow is listed in the document Hydraulic model engine: integration notes,
-       section Open items.
+       section Open items. On R42's layout the write bus reaches u_area_0
+       through the east end of the area band, not the west margin, and two
+       nets of the band detour about 1.6 mm round an area memory; leading
+       that bus in from the band's west end overflowed the band (runs R52
+       to R60).
    * - DR-9
      - High
      - u_cam at the south-edge centre overlapped u_area_1 by 165 um in height.

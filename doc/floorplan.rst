@@ -217,8 +217,19 @@ edges, since the band's logic moved into the open logic north of the cam;
 spreading at the overflow (runs R26 to R33) brought it to its present
 level; more spreading rounds, spreading after repair and a narrower repair
 (runs R44 to R49) either routed worse or, at 29 edges, left a layout on
-which the ECO stage's clock balance did not settle. The overflow stands as an open item; its maps lie
-in runs/images.
+which the ECO stage's clock balance did not settle. Runs R52 to R60 traced
+the cause (runs/r52_overflow_cause.rst). The band carries about 210 nets
+across its east half, with its met1 and met3 full there, and detailed
+routing on the layout of run R42 leads two of them about 1.6 mm round an
+area memory. The count at the end of the stage is the residue that the
+router leaves once the routes fit the real tracks, and it follows the
+placement: the same flow with another placement seed ends at 1,313 edges.
+A band 85.5 or 99.3 um high draws more logic into it and stays tightest at
+its east end; the write bus of u_area_0 led in from the band's west end
+fills the band's west half; u_area_0 moved 100 um east opens the band at
+both ends but crowds the channel mouth under it and the logic north of
+u_cam. None did better than run R42. The overflow stands as an open item;
+its maps lie in runs/images.
 
 Clock tree
 ==========

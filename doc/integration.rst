@@ -417,7 +417,11 @@ SIGNOFF PASS.
   flow counted only the edges over on the summed layers of one direction,
   30 at the end; run R43 rebuilt the layout and counted every edge.)
   Detailed routing closed with no router violation, and sign-off read no
-  DRC fault, no open and no short.
+  DRC fault, no open and no short, but it led two nets of the band
+  (net1713 and net27024, 205 and 213 um between their pins) about 1.6 mm
+  round an area memory. Sign-off times them as routed; a top sees them
+  only through the block's timing views. Runs R52 to R60 traced the count
+  to the band's load and to the placement (the record of those runs).
 - Parasitics of the views. The flow's extraction, from which the SPEF files
   and models are written, reads slower than the sign-off command's. The
   worst clk setup slack at ss_100C_1v60 is +0.086 ns with it and +0.285 ns

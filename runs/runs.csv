@@ -50,3 +50,12 @@ R48,2026-12-24,f8db1a4,eco,,,0.072,0.0,-0.030,29,0,"30 spreading rounds: 13 afte
 R49,2026-12-24,f8db1a4,global_route,,,0.325,0.0,0.097,28,,"R48 with 10 more spreading rounds after antenna repair: 19 after one round, 28 at the end; not kept"
 R50,2026-12-24,dc0614b,signoff,83276,1083963,0.285,0.0,0.066,47,0,"clean make signoff at the new overflow count: SIGNOFF PASS, 29 checks, final DEF equal to R43's; own checks: insertion 3.279 ns, skew 0.538 ns, transition 0.470 ns pass, trunk wiring 63 of 783 fails (pending row); scan shift, four-state and floorplan pass; 46 min"
 R51,2026-12-24,6f83424 + lane,global_route,,,0.364,0.0,0.101,396,,"a hard lane along the middle of the area band, as in R20, at 20, 30 and 40 um: 396, 499 and 421 edges at the end of the stage (first route 397, 502, 411; R43: 174 and 47); the band clears, its logic moves north of the cam memory and that region overflows; not kept"
+R52,2026-12-24,9d2a039 + adjustments,global_route,,,0.201,0.0,0.100,158,,"met3 and met4 adjustments 0 for 0.10 from R43's tree: the router keeps met3 and met4 to their tracks instead of a closer pitch, first route 553 on met1 and met2, 13 after repair, 158 at the end; not kept"
+R53,2026-12-24,9d2a039 + band,global_route,,,0.458,0.0,0.100,220,,"area band 85.5 um, u_area_0 13.8 um north: first route 403, stopped at 220 with new crowding in band N and at the west edge; not kept"
+R54,2026-12-24,9d2a039 + route option,global_route,,,0.330,0.0,0.095,57,,"global routes without timing from R43's tree: first route 120, after repair 148, end 57; not kept"
+R55,2026-12-24,9d2a039 + write bus,global_route,,,0.223,0.0,0.100,603,,"a buffer for each write-bus bit of u_area_0 at the band's west end, fed up the west margin: the band overflows along its length, first route 780, stopped at 603; not kept"
+R56,2026-12-24,9d2a039 + band,global_route,,,0.137,0.0,0.100,602,,"area band 99.3 um, u_area_0 27.6 um north: first route 474, still tightest at the band's east end, stopped at 602; not kept"
+R57,2026-12-24,9d2a039 + band + seed,global_route,,,0.039,0.0,0.101,990,,"R56 with placement seed 8: first route 1,526, stopped at 990; not kept"
+R58,2026-12-24,9d2a039 + seed,global_route,,,-0.585,-4.548,0.101,1313,,"the present floorplan with placement seed 8: first route 693, stopped at 1,313 with band P and band N crowded; shows the spread between placements; not kept"
+R59,2026-12-24,9d2a039 + macro move,global_route,,,0.191,0.0,0.102,970,,"u_area_0 100 um east of the west edge, band open at both ends: first route 726, tightest at the mouth of the channel under u_area_0, stopped at 970; not kept"
+R60,2026-12-24,9d2a039 + macro move + seed,global_route,,,0.376,0.0,0.103,401,,"R59 with placement seed 8: first route 345, stopped at 401, tightest in band N; not kept"

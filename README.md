@@ -50,6 +50,14 @@ commit with an empty HOME (10 passed, 0 failed).
 Run R51 tried a lane along the area band once more (not kept; see Open),
 and signoff/pending now lists the global-route overflow beside the trunk
 wiring, as targets of the specification that the layout misses.
+Runs R52 to R60 looked for the overflow's cause (runs/r52_overflow_cause.rst):
+the area band between the area memories is full along its east half, the
+count at the end of the stage is what the router leaves once the routes fit
+the real tracks, and another placement seed on the same flow ends the stage
+at 1,313 edges. None of the router settings, band heights, write-bus
+routes or memory moves tried did better than R42, so nothing was kept. The
+same probe found that detailed routing on R42's layout leads two nets of
+the band about 1.6 mm round an area memory; sign-off times them as routed.
 
 ## Targets and results
 
@@ -76,7 +84,7 @@ typical-only views and are estimates.
 | Clock-pin slew at typical | at most 150 ps | 143.98 ps |
 | Clock trunk rule | zero nets off met3/met4 or below double width | 63 of 783 trunk nets with some wire off the rule (own check, **fails**) |
 | Slew, load, fanout | 0.8 ns data | pass |
-| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks, counted on R42's layout in R43 (**open**) |
+| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks, counted on R42's layout in R43 (**open**); two nets in the area band detour about 1.6 mm round an area memory (R50's DEF, runs/r52_overflow_cause.rst) |
 | Router markers, antenna, DRC | none | none |
 | LVS, gate-level simulation, equivalence, rtl | pass | pass |
 | Power at the workload | | 123.12 mW, an estimate |
@@ -123,10 +131,14 @@ at 47 edges.
   command's SIGNOFF PASS.
 - Global-route overflow (signoff/pending): 47 gcell edges (48 tracks) over the adjusted
   capacity, none short of tracks, 21 of them at the east end of the area
-  band and the rest single edges (runs/images). Up to R42 the flow counted
+  band and the rest single edges (runs/images). The band carries about 210 nets
+  across its east half, where its met1 and met3 are full, and detailed
+  routing leads two of them, net1713 and net27024, about 1.6 mm round an
+  area memory (205 um and 213 um between their pins; R50's DEF, listed by
+  scripts/route_detours.py). Up to R42 the flow counted
   only the edges over on the summed layers of one direction and reported 30;
   run R43 rebuilt R42's layout and counts every edge (runs/r43_overflow_count.rst).
-  Detailed routing is clean. Six placement and capacity attempts (R19 to
+  Detailed routing ends with no router violation. Six placement and capacity attempts (R19 to
   R24) did worse; spreading at the overflow (R26 to R33) brought it to this
   level. More spreading rounds, spreading after repair and a narrower
   repair (R44 to R49) either ended higher or, at 29 edges (R48), left a
@@ -134,7 +146,15 @@ at 47 edges.
   3.546 ns, hold -0.030 ns), so none was kept. A lane along the middle of the area band, tried in R20
   and again at 20, 30 and 40 um on the present flow (R51), clears the band
   but moves its logic north of the cam memory, where 396 to 499 edges
-  then overflow (runs/images/r51_congestion.png).
+  then overflow (runs/images/r51_congestion.png). Runs R52 to R60
+  (runs/r52_overflow_cause.rst) found the count to be the router's residue
+  once routes fit the real tracks (a new route of R42's placement leaves
+  124 edges at any round count or effort, 107 without timing) and the
+  placement's more than any setting's: seed 8 on the same flow ends at
+  1,313. A zero reserve on met3 and met4 (158), routes without timing
+  (57), a band 85.5 or 99.3 um high (220, 602 and 990), the write bus of
+  u_area_0 led in from the band's west end (603) and u_area_0 moved 100 um
+  east (970 and 401) all ended higher.
 - The ECO stage's clock balance settles on R42's layout in four rounds but
   raised the latest arrivals round after round on R48's (a probe's finding,
   runs R43 to R49): a changed placement may need a different balance.
@@ -163,7 +183,9 @@ scan-shift, four-state and floorplan checks on the same layout, `make views`
 and `make timing-reports` for the hand-off, `make views-bad-input` and
 `bash tests/clock/run_bad_input.sh` for the checks' bad inputs, and
 `make congestion-map` (which needs ImageMagick's convert) for the map of the
-global route's overflow. `python3 scripts/clock_levels.py build/pd/final.def`
+global route's overflow, and
+`openroad -python -no_init -no_splash -exit scripts/route_detours.py --lef TECH CELLS SRAMS --def build/pd/final.def --out FILE`
+for the nets routed furthest beyond their pins' half-perimeter. `python3 scripts/clock_levels.py build/pd/final.def`
 counts the clock tree's levels. The timing-exception table is made by
 `openroad -no_init -no_splash -exit scripts/exception_endpoints.tcl`.
 
@@ -174,7 +196,7 @@ counts the clock tree's levels. The timing-exception table is made by
 | model/ | bit-accurate Python reference model and case generator |
 | constraints/ | SDC of each mode and the long-life grade |
 | flow/ | layout scripts by stage |
-| scripts/ | grade, seed tables, floorplan, scan, clock, exception and view checks, clock-tree level counts, congestion map |
+| scripts/ | grade, seed tables, floorplan, scan, clock, exception and view checks, clock-tree level counts, congestion map, route detours |
 | signoff/ | locked limits, sign-off configuration, open items |
 | doc/ | specification, interface, arithmetic, schedule, floorplan, constraints, verification, checks, design review |
 | runs/ | table of runs and their records |
