@@ -48,17 +48,9 @@ set failing [failing_checks]
 report_failing $failing ""
 note_value "limit violations, macro and clk tree pins included" [limit_violation_count]
 
-# Nothing to mend: the routed database passes on unchanged
-if {[tcl::mathop::+ {*}[dict values $failing]] == 0} {
-    foreach suffix {odb def} {
-        file copy -force $pd_dir/9_detail_route.$suffix $pd_dir/10_eco.$suffix
-        file copy -force $pd_dir/9_detail_route.$suffix $pd_dir/final.$suffix
-    }
-    write_verilog $pd_dir/final.v
-    note "no ECO: the routed database is final"
-    close $summary
-    exit
-}
+# Nothing to mend: no repair round runs, only the detours below
+set mend [expr {[tcl::mathop::+ {*}[dict values $failing]] > 0}]
+if {!$mend} { note "no repair round: the routed database passes" }
 
 #------------------------------------------------------------------------------
 # Repair rounds
@@ -170,12 +162,100 @@ proc eco_round {failing round} {
     note_timing "after ECO round $round, extracted"
 }
 
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+for {set round 1} {$mend && $round <= $eco_rounds} {incr round} {
     eco_round $failing $round
     set failing [failing_checks]
     report_failing $failing " after round $round"
     if {[tcl::mathop::+ {*}[dict values $failing]] == 0} break
 }
+
+#------------------------------------------------------------------------------
+# Detours
+#------------------------------------------------------------------------------
+# A net that detailed routing led far round for want of room, over
+# detour_ratio times the half-perimeter of its pins and more than
+# detour_excess um beyond it, is routed again ahead of the others. Nets whose
+# pins face each other across a memory go round it by need, at under three
+# times their half-perimeter on the layouts so far (run R52's record). The
+# step is a trial: it is kept only if fewer such nets remain and no check of
+# the ECO fails after it; else the design goes back to what it was.
+set detour_ratio  4.0
+set detour_excess 500.0
+
+proc detoured_nets {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set boxes [concat [lmap term [$net getITerms] { $term getBBox }] [lmap term [$net getBTerms] { $term getBBox }]]
+        if {[llength $boxes] < 2} continue
+        set x0 1e18; set y0 1e18; set x1 -1e18; set y1 -1e18
+        foreach box $boxes {
+            set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set hpwl [expr {(($x1 - $x0) + ($y1 - $y0)) / double($dbu)}]
+        set length [expr {[$wire getLength] / double($dbu)}]
+        if {$length > $::detour_ratio * $hpwl && $length - $hpwl > $::detour_excess} {
+            lappend found $net
+            note [format "  detour: %s, %.1f um routed for %.1f um of half-perimeter" [$net getName] $length $hpwl]
+        }
+    }
+    return $found
+}
+
+proc reroute_detours {} {
+    set block [ord::get_db_block]
+    set detours [detoured_nets]
+    note_value "nets led round for want of room" [llength $detours]
+    if {![llength $detours]} return
+    set names [lmap net $detours { $net getName }]
+    begin_trial
+    remove_fillers
+    foreach fill [$block getFills] { odb::dbFill_destroy $fill }
+    global_route -start_incremental
+    foreach net $detours { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer \
+        -droute_time_limit $::route_time_limit -output_drc $::report_dir/eco_drc.rpt -verbose 1 \
+        -first_nets $names
+    set antenna_nets [check_antennas]
+    for {set pass 1} {$antenna_nets > 0 && $pass <= $::antenna_rounds} {incr pass} {
+        repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+        detailed_route -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer \
+            -droute_time_limit $::route_time_limit -output_drc $::report_dir/eco_drc.rpt -verbose 1
+        set antenna_nets [check_antennas]
+    }
+    filler_placement $::fill_cells
+    density_fill -rules $::fill_rules
+    global_connect
+    foreach corner [list $::slow_corner $::fast_corner] {
+        extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
+        write_spef $::pd_dir/10_eco_$corner.spef
+    }
+    foreach corner [list $::slow_corner $::fast_corner] {
+        read_spef -corner $corner $::pd_dir/10_eco_$corner.spef
+    }
+    set left [detoured_nets]
+    set failed [tcl::mathop::+ {*}[dict values [failing_checks]]]
+    if {$failed == 0 && [llength $left] < [llength $detours]} {
+        end_trial -keep
+        note_value "nets led round after routing them again" [llength $left]
+        note_timing "after the detours, extracted"
+        return
+    }
+    end_trial -undo
+    note [format "detours routed again and taken back: %d left, %d failing checks" [llength $left] $failed]
+    foreach corner [list $::slow_corner $::fast_corner] {
+        extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
+        write_spef $::pd_dir/10_eco_$corner.spef
+    }
+}
+
+reroute_detours
 
 write_db      $pd_dir/10_eco.odb
 write_def     $pd_dir/10_eco.def
