@@ -38,8 +38,10 @@ R43-R51   The overflow counted anew, spreading once more, make signoff, the
           area band lane again
 R52-R60   Where the overflow comes from: the router's residue, the area
           band's load, placement draws; two detours on R42's layout
+R61       The detours routed again by the ECO stage; make signoff on a
+          clean clone, the layout of release 1.2
 ========= ==================================================================
 
-The hand-off timing reports of R42 are excerpted in timing_reports.rst, and
+The hand-off timing reports of R61 are excerpted in timing_reports.rst, and
 the maps of the global route's overflow of R10, R25, R42, R51, R53, R55,
 R56, R58 and R59 lie in images/.

@@ -9,7 +9,12 @@ and try the fixes that it suggests. R52, R54 and R55 start from the clock
 tree database of R43 (R42's layout) and run the global route stage only;
 R53 and R56 to R60 run from the floorplan to the end of the global route
 stage, THREADS=4, with the synthesis of R43. The probes below ran on the
-global route database of R43.
+global route database of R43. None of these runs reached the
+ECO stage, so none has an insertion margin or a hold figure at
+ff_n40C_1v95 on extracted wires of its own: R52, R54 and R55 keep R43's
+tree (insertion 3.279 ns after the ECO, 0.221 ns of margin, hold +0.065 ns
+in the flow), and the table of runs gives each run's hold at the end of its
+global route stage.
 
 Detours on R42's layout
 =======================
@@ -78,18 +83,19 @@ The router ends its rounds once no gcell edge is short of real tracks (R23);
 the edges over the adjusted capacity that remain are left as they are. On
 R43's global route database:
 
-=========================================================== ====================
-Probe                                                       Edges over capacity
-=========================================================== ====================
-Incremental route with nothing changed                      47, as stored
-A whole new route of the same placement                     124
-The same with 150 rounds                                    124
-The same at the router's two higher effort levels          124
-The same without timing (critical nets 0)                   107
-Routed at adjustments 0.05 higher, then at the present ones 704, then 362
-Spreading at every edge over capacity, 40 rounds            769 after one round,
-                                                            266 at best
-=========================================================== ====================
+============================================================ ====================
+Probe                                                        Edges over capacity
+============================================================ ====================
+Incremental route with nothing changed                       47, as stored
+A whole new route of the same placement                      124
+The same with 150 rounds                                     124
+The same at the router's two higher effort levels            124
+The same without timing (critical nets 0)                    107
+Routed at adjustments 0.05 higher, then at the present ones  704, then 362
+The reserve as a cut over the whole die, layer adjustments 0 1,116
+Spreading at every edge over capacity, 40 rounds             769 after one round,
+                                                             266 at best
+============================================================ ====================
 
 So the count at the end of the stage is what is left when the router stops,
 and it moves with every incremental route: R43's stage goes 36, 95, 47
@@ -129,7 +135,7 @@ Findings
 * The overflow is the placement's more than the router's settings: the same
   floorplan and flow with another placement seed (R58) end the stage at
   1,313 edges and miss setup, against R42's 47. Seed 7, which the flow has
-  used from the first layout, is the best draw known; seeds are not
+  used from the first layout, is the better of the two draws tried; seeds are not
   searched, since a layout picked from draws would pass by chance.
 * The area band is full along its east half. Widening it draws more logic
   into it (R53, R56: still tightest at its east end), leading the write
@@ -141,5 +147,7 @@ Findings
 * Reserve, rounds, effort and timing settings of the router change only
   the residue that the router leaves once the routes fit the tracks (R52,
   R54, probes).
-* None of R52 to R60 is kept. R42 remains the release layout; its overflow
-  and its two detours stay open in signoff/pending.
+* None of R52 to R60 is kept, and the global route of R42 stays; its
+  overflow stays open in signoff/pending. The two detours are routed again
+  by the ECO stage from R61 (record R61: the detours routed again by the
+  ECO stage, make signoff).

@@ -59,3 +59,4 @@ R57,2026-12-24,9d2a039 + band + seed,global_route,,,0.039,0.0,0.101,990,,"R56 wi
 R58,2026-12-24,9d2a039 + seed,global_route,,,-0.585,-4.548,0.101,1313,,"the present floorplan with placement seed 8: first route 693, stopped at 1,313 with band P and band N crowded; shows the spread between placements; not kept"
 R59,2026-12-24,9d2a039 + macro move,global_route,,,0.191,0.0,0.102,970,,"u_area_0 100 um east of the west edge, band open at both ends: first route 726, tightest at the mouth of the channel under u_area_0, stopped at 970; not kept"
 R60,2026-12-24,9d2a039 + macro move + seed,global_route,,,0.376,0.0,0.103,401,,"R59 with placement seed 8: first route 345, stopped at 401, tightest in band N; not kept"
+R61,2026-12-24,4e01cd6,signoff,83276,1083963,0.285,0.0,0.066,47,0,"clean make signoff with the ECO stage's detour step: net1713 and net27024 (1.6 mm round an area memory on R42) routed again, no net over four times its half-perimeter; SIGNOFF PASS, 29 checks, record 17 of 17; own checks: insertion 3.279 ns, skew 0.538 ns, transition 0.456 ns pass, trunk wiring 63 of 783 fails (pending row); scan shift, four-state and floorplan pass; stages to detailed routing and the netlist equal R50's; 52 min"
