@@ -253,9 +253,9 @@ fails with every trunk net listed as not routed.
 Results
 -------
 
-The results on the routed layout of run R42 (build/pd/final.def of the
+The results on the routed layout of run R61 (build/pd/final.def of the
 clean ``make signoff``, parasitics extracted from the wires with the maximum
-rules and the kit's via resistances) are given below. The run took 13 s.
+rules and the kit's via resistances) are given below. The run took 10 s.
 
 ==================== ============== ============== =====================================
 Item                 Figure         Limit          Result
@@ -266,7 +266,7 @@ Insertion delay clk  3.279 ns       3.5 ns         PASS
 Skew clk             0.538 ns       0.6 ns         PASS, 2.741 to 3.279 ns
 Insertion delay pclk 0.782 ns       3.5 ns         PASS
 Skew pclk            0.014 ns       0.6 ns         PASS
-Clock transition     0.470 ns       0.5 ns         PASS, 0 of 19,576 pins over
+Clock transition     0.456 ns       0.5 ns         PASS, 0 of 19,576 pins over
 Trunk rule assigned  0 of 783 nets  0 nets         PASS
                      without it
 Trunk wiring         63 of 783      0 nets         FAIL, up to 35.1 um a net below the
@@ -305,8 +305,8 @@ narrowed_wire   The trunk net with the most met3 and met4 wiring   FAIL on the r
                 the rule loses it.                                 FAIL on the rule, naming that net
 =============== ================================================== ==========================================
 
-On the routed layout of run R42 both cases failed as listed, and the
-script passed (74 s). In the wrong_limits case all 19,576 clock pins were
+On the routed layout of run R61 both cases failed as listed, and the
+script passed (76 s). In the wrong_limits case all 19,576 clock pins were
 over the 0.05 ns transition limit. In the narrowed_wire case the trunk
 wiring count rose from 63 to 64 nets, and the skew of clk stayed at
 0.538 ns.

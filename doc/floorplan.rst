@@ -194,7 +194,7 @@ Global-route capacity, met1 / met2   0.45 / 0.35   0.30 / 0.30
 ==================================== ============= =============
 
 Taller bands and a lower placement density were tried and drew more logic
-into the crowded bands, so they were not kept. On the layout of run R42,
+into the crowded bands, so they were not kept. On the layout of run R42 (and of R61, whose global route is the same),
 the first global route leaves 174 edges over their adjusted capacity; the
 stage then pads the cells round the crowded edges (those over on the summed
 layers of their direction) and moves them a little, round by round, which
@@ -221,7 +221,9 @@ which the ECO stage's clock balance did not settle. Runs R52 to R60 traced
 the cause (runs/r52_overflow_cause.rst). The band carries about 210 nets
 across its east half, with its met1 and met3 full there, and detailed
 routing on the layout of run R42 leads two of them about 1.6 mm round an
-area memory. The count at the end of the stage is the residue that the
+area memory; from run R61 the ECO stage routes any net led over four times
+its half-perimeter and 500 um beyond again, ahead of the others, and keeps
+that route only if no ECO check fails, which takes both detours away. The count at the end of the stage is the residue that the
 router leaves once the routes fit the real tracks, and it follows the
 placement: the same flow with another placement seed ends at 1,313 edges.
 A band 85.5 or 99.3 um high draws more logic into it and stays tightest at
@@ -297,7 +299,7 @@ is first mended by making the capturing leaf slower, within the latest
 arrival and with no hold miss (runs R34 to R39). pclk, with 99 registers
 near its port, keeps the tree builder's tree.
 
-The levels of the tree on the routed layout of run R42 are counted below,
+The levels of the tree on the routed layout of run R61 (the tree of run R42) are counted below,
 by ``python3 scripts/clock_levels.py build/pd/final.def``. Every level but
 the leaves drives trunk nets.
 
@@ -325,7 +327,7 @@ ECO stage's balance after the relays.
 
 Every net above the leaves has the trunk rule, double width and double
 spacing on met3 and met4, and the router holds it on those layers. The
-project's clock check on the routed layout of run R42 reads:
+project's clock check on the routed layout of run R61 reads:
 
 ======================= ==================== ============ ==========================================
 Item                    Measured             Target       Verdict
@@ -333,7 +335,7 @@ Item                    Measured             Target       Verdict
 Insertion delay, clk    3.279 ns             3.5 ns       passes
 Skew, clk               0.538 ns             0.6 ns       passes
 Insertion delay, pclk   0.782 ns             3.5 ns       passes
-Clock transition        0.470 ns worst of    0.5 ns       passes
+Clock transition        0.456 ns worst of    0.5 ns       passes
                         19,576 pins
 Trunk rule assigned     783 of 783 nets      all          passes
 Trunk wiring            63 of 783 nets with  none         fails: up to 35.1 um a net below the

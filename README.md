@@ -12,9 +12,9 @@ long-life grade.
 
 <img src="doc/images/routed.png" width="240" alt="Routed layout: property memories in two rows at the north, area memories and cam memory at the south-west, logic in the bands and the south-east">
 
-The picture shows the routed layout of run R42.
+The picture shows the routed layout of run R61.
 
-## Release 1.1
+## Release 1.2
 
 The block is not signed off. The sign-off command ends SIGNOFF PASS on the
 release layout, but the specification also asks for the project's clock
@@ -22,53 +22,56 @@ trunk wiring check to pass and for no global-route overflow before detailed
 routing, and neither is met: both stand in signoff/pending with their best
 figures and causes after the attempts recorded in runs/ (see Open below).
 The hand-off and the release go on from the best routed database, that of
-run R42.
+run R61.
 
-Release 1.1 is tagged v1.1. Its layout is that of commit 19d6d39, run R42,
-rebuilt from a clean clone with an empty build folder by `make signoff`,
-which ends SIGNOFF PASS with every sign-off check passing (29 checks). Of the
-project's own checks, clock insertion, skew and transition, scan shift
-through every chain, four-state outputs and the floorplan and scan targets
-pass; the trunk wiring check fails and stays open in signoff/pending (see
-Open below). `signoff run signoff/hydraulic_engine.toml --release` on the
-same layout ends SIGNOFF PASS with 29 checks (the record passes, 17 of 17
-items); it does not run the project's own checks. The hand-off views and timing reports of the layout are
-built by `make views` and `make timing-reports` (the document Hydraulic
-model engine: integration notes); they were built in the build of run R41,
-whose DEF R42 equals. CI (`make ci`) passed on a clean clone of commit
-19d6d39 with an empty HOME (10 passed, 0 failed, 6 min 20 s).
-Release 1.0 (tag v1.0, run R25) is replaced: its clock tree missed the
-transition limit on 52 pins.
+Release 1.2 is tagged v1.2. Its layout is that of commit 4e01cd6, run R61,
+built from a clean clone with an empty build folder and an empty HOME by
+`make signoff` (52 min), which ends SIGNOFF PASS with every sign-off check
+passing (29 checks, the record 17 of 17). Of the project's own checks,
+clock insertion, skew and transition, scan shift through every chain,
+four-state outputs and the floorplan and scan targets pass; the trunk
+wiring check fails and stays open in signoff/pending, so make exits 2.
+`signoff run signoff/hydraulic_engine.toml --release` on the same layout
+ends SIGNOFF PASS with 29 checks (the record 17 of 17, 29 min); it does not
+run the project's own checks. The hand-off views,
+timing reports and layout picture were built by `make views`, `make
+timing-reports` and `make picture` in the same build (the document
+Hydraulic model engine: integration notes).
 
-Since the release, the global route stage counts every gcell edge over
-capacity (run R43): R42's layout has 47, not the 30 given before. The
-layout itself is unchanged: `make signoff` on a clean clone of commit
-dc0614b (run R50, 46 min) wrote the same final DEF and again ended SIGNOFF
-PASS with 29 checks and the same figures, with the trunk wiring check
-failing as in R42, and `bash .ci/run` passed on a clean clone of the same
-commit with an empty HOME (10 passed, 0 failed).
-Run R51 tried a lane along the area band once more (not kept; see Open),
-and signoff/pending now lists the global-route overflow beside the trunk
-wiring, as targets of the specification that the layout misses.
-Runs R52 to R60 looked for the overflow's cause (runs/r52_overflow_cause.rst):
-the area band between the area memories is full along its east half, the
-count at the end of the stage is what the router leaves once the routes fit
-the real tracks, and another placement seed on the same flow ends the stage
-at 1,313 edges. None of the router settings, band heights, write-bus
-routes or memory moves tried did better than R42, so nothing was kept. The
-same probe found that detailed routing on R42's layout leads two nets of
-the band about 1.6 mm round an area memory; sign-off times them as routed.
+R61 is the layout of release 1.1 (run R42) with two nets routed again. Its
+databases up to detailed routing and its routed netlist equal those of R50, which rebuilt R42's layout; the
+ECO stage now ends by routing again, ahead of the others, any net that
+detailed routing led over four times the half-perimeter of its pins and
+500 um beyond, and keeps that route only if every ECO check still passes
+(runs/r61_detour_eco.rst). On R42's layout those were net1713 and net27024,
+led about 1.6 mm round an area memory for connections of 205 and 213 um,
+which runs R52 to R60 found (runs/r52_overflow_cause.rst); on R61 no net is
+over that bound. The figures are R42's but for the clock-net transition
+(0.456 ns for 0.470 ns), power (123.11 mW for 123.12 mW) and a few
+picoseconds in the timing models. Release 1.1 (tag v1.1, run R42) is
+replaced for those two detours, and release 1.0 (tag v1.0, run R25) for its
+clock tree, which missed the transition limit on 52 pins.
+
+Since release 1.1 the global route stage counts every gcell edge over
+capacity (run R43): the layout has 47, not the 30 given before. Runs R44 to
+R51 tried more spreading, a narrower repair and a lane along the area band,
+and runs R52 to R60 looked for the cause: the band between the area
+memories is full along its east half, the count at the end of the stage is
+what the router leaves once the routes fit the real tracks, and another
+placement seed on the same flow ends the stage at 1,313 edges. None of the
+router settings, band heights, write-bus routes or memory moves tried did
+better, so the global route of R42 stays, and its overflow stays open.
 
 ## Targets and results
 
-Every figure comes from run R42, the layout that commit 19d6d39 builds. The
+Every figure comes from run R61, the layout that commit 4e01cd6 builds. The
 RTL is frozen at commit e17fe24 (the specification, section RTL freeze), and
 the outline is frozen with it at 1,676 x 2,514 um, die_area_um2 = 4,213,464,
 which the locked limits hold as a goal. Timing is at ss_100C_1v60 with 5% OCV
 and 4% aging, hold also at ff_n40C_1v95. SRAM timing and power rest on
 typical-only views and are estimates.
 
-| Target | Specification | Measured in R42 |
+| Target | Specification | Measured in R61 |
 |---|---|---|
 | Sign-off | SIGNOFF PASS | make signoff: SIGNOFF PASS, 29 checks |
 | Frame interval, crank_valid held high | at most 80 cycles | 78 cycles |
@@ -80,14 +83,14 @@ typical-only views and are estimates.
 | Starting utilization | 45% of the free area | 45.0% derived, 49.3% placed |
 | Clock insertion delay | at most 3.5 ns | 3.279 ns (own check) |
 | Clock skew | at most 0.6 ns | 0.538 ns (own check) |
-| Clock-net transition | at most 0.5 ns | 0.470 ns worst of 19,576 clock pins (own check) |
+| Clock-net transition | at most 0.5 ns | 0.456 ns worst of 19,576 clock pins (own check) |
 | Clock-pin slew at typical | at most 150 ps | 143.98 ps |
 | Clock trunk rule | zero nets off met3/met4 or below double width | 63 of 783 trunk nets with some wire off the rule (own check, **fails**) |
 | Slew, load, fanout | 0.8 ns data | pass |
-| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks, counted on R42's layout in R43 (**open**); two nets in the area band detour about 1.6 mm round an area memory (R50's DEF, runs/r52_overflow_cause.rst) |
+| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks; R61's global route is R42's, counted anew in R43 (**open**). No net is routed over four times its half-perimeter and 500 um beyond (scripts/route_detours.py) |
 | Router markers, antenna, DRC | none | none |
 | LVS, gate-level simulation, equivalence, rtl | pass | pass |
-| Power at the workload | | 123.12 mW, an estimate |
+| Power at the workload | | 123.11 mW, an estimate |
 | Static IR drop | at most 3% per rail | 0.047%, fed at every met5 pin; an estimate |
 | Scan | eight chains, chain 7 pclk, 0 to 6 within 10% | 1,818 or 1,819 flops on the clk chains, 99 on pclk; shift passes on the routed netlist (own check) |
 | Four-state outputs after reset | none unknown | none unknown on the routed netlist (own check) |
@@ -106,18 +109,19 @@ database, GDS, LEF abstract with the met5 supply pins, Liberty models at three
 corners with the grade's derates, netlist, SPEF, stand-alone SDC of each
 mode), the pin order of each edge, the aging-derated timing reports and the
 integration notes, CI through placement, and the clean `make signoff` of run
-R42, in which every sign-off check passes and the project's insertion, skew,
+R61, in which every sign-off check passes and the project's insertion, skew,
 transition, scan, four-state and floorplan checks pass.
 
 The clock tree now has several heads at the port, tighter loads for its
 roots and hubs, and hubs moved towards far sectors (runs R26 to R33); the
 ECO stage mends the clock-net transition on routed wires with faster drivers
 and two relay buffers on the longest root trunks (runs R34 to R39). The 52
-clock pins over the transition limit in R25 are none in R42. Insertion margin
+clock pins over the transition limit in R25 are none in R61. Insertion margin
 is 0.221 ns (R25: 0.306 ns, R10: 0.114 ns) and hold at ff_n40C_1v95
 +0.066 ns (R25: 11 ps, R10: 28 ps). Spreading cells at the first global
-route's overflow lowered the overflow from R25's; on R42's layout it ends
-at 47 edges.
+route's overflow lowered the overflow from R25's; on the layouts of R42 and
+R61 it ends at 47 edges. The ECO stage routes again any net that detailed
+routing led far round for want of room (R61).
 
 ## Open
 
@@ -132,10 +136,10 @@ at 47 edges.
 - Global-route overflow (signoff/pending): 47 gcell edges (48 tracks) over the adjusted
   capacity, none short of tracks, 21 of them at the east end of the area
   band and the rest single edges (runs/images). The band carries about 210 nets
-  across its east half, where its met1 and met3 are full, and detailed
-  routing leads two of them, net1713 and net27024, about 1.6 mm round an
-  area memory (205 um and 213 um between their pins; R50's DEF, listed by
-  scripts/route_detours.py). Up to R42 the flow counted
+  across its east half, where its met1 and met3 are full; on R42's layout
+  detailed routing led two of them, net1713 and net27024, about 1.6 mm round
+  an area memory (205 um and 213 um between their pins, listed by
+  scripts/route_detours.py), which the ECO stage routes again from R61. Up to R42 the flow counted
   only the edges over on the summed layers of one direction and reported 30;
   run R43 rebuilt R42's layout and counts every edge (runs/r43_overflow_count.rst).
   Detailed routing ends with no router violation. Six placement and capacity attempts (R19 to
