@@ -36,7 +36,9 @@ ends SIGNOFF PASS with 29 checks (the record 17 of 17, 29 min); it does not
 run the project's own checks. The hand-off views,
 timing reports and layout picture were built by `make views`, `make
 timing-reports` and `make picture` in the same build (the document
-Hydraulic model engine: integration notes).
+Hydraulic model engine: integration notes). CI (`bash .ci/run`, which runs
+`make ci`) passed on a clean clone of commit c2154a1 with an empty HOME (10
+passed, 0 failed, 8 min).
 
 R61 is the layout of release 1.1 (run R42) with two nets routed again. Its
 databases up to detailed routing and its routed netlist equal those of R50, which rebuilt R42's layout; the
