@@ -257,6 +257,48 @@ proc reroute_detours {} {
 
 reroute_detours
 
+#------------------------------------------------------------------------------
+# Trunk width
+#------------------------------------------------------------------------------
+# The trunk rule's width is given back to the pieces of trunk wire that
+# detailed routing wrote at the default width, wherever the router's rule
+# check allows it (flow/trunk_width.tcl). The step is a trial, kept only if
+# no check of the ECO fails after it.
+source flow/trunk_width.tcl
+
+proc widen_trunks {} {
+    set block [ord::get_db_block]
+    begin_trial
+    foreach fill [$block getFills] { odb::dbFill_destroy $fill }
+    set trunk [dict get [clock_networks] trunk]
+    lassign [widen_trunk_wires $trunk $::clock_trunk_layers $::report_dir/eco_trunk_width.rpt] widened nets left
+    density_fill -rules $::fill_rules
+    foreach corner [list $::slow_corner $::fast_corner] {
+        extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
+        write_spef $::pd_dir/10_eco_$corner.spef
+    }
+    foreach corner [list $::slow_corner $::fast_corner] {
+        read_spef -corner $corner $::pd_dir/10_eco_$corner.spef
+    }
+    set failed [tcl::mathop::+ {*}[dict values [failing_checks]]]
+    if {$failed == 0} {
+        end_trial -keep
+        note_value "trunk wire segments given the rule's width" $widened
+        note_value "  on trunk nets" $nets
+        note_value "  segments left at the default width" $left
+        note_timing "after the trunk width, extracted"
+        return
+    }
+    end_trial -undo
+    note "trunk width taken back: $failed failing checks"
+    foreach corner [list $::slow_corner $::fast_corner] {
+        extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
+        write_spef $::pd_dir/10_eco_$corner.spef
+    }
+}
+
+widen_trunks
+
 write_db      $pd_dir/10_eco.odb
 write_def     $pd_dir/10_eco.def
 write_db      $pd_dir/final.odb

@@ -1,0 +1,330 @@
+#==============================================================================
+# trunk_width.tcl : the trunk rule's width restored on routed trunk wire
+#==============================================================================
+# The router writes pieces of a rule net's wire at the default width (taper)
+# near pins and where it could not keep the rule's spacing, and keeps no
+# request to stop (tools/README.rst, Router behaviour). On the routed
+# database each such piece on a trunk layer is given the rule again, one
+# segment at a time, and the router's own rule check then judges the result:
+# a widened segment that touches any violation goes back to the default
+# width, round by round, until the check reports none. A segment is widened
+# only where it lies between two points of one path on one layer; pieces
+# that end on a via stay as they are.
+#
+# Sourced by the ECO stage, after settings.tcl and stage_tools.tcl.
+
+# All opcodes of a wire, each as a list: the opcode, the old junction id
+# where the opcode has one, and its operands
+proc tw_decode {wire} {
+    set ops {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+        switch -- $opcode \
+            $::odb::dbWireDecoder_PATH {
+                lappend ops [list PATH {} [$decoder getLayer] [$decoder getWireType]]
+            } \
+            $::odb::dbWireDecoder_JUNCTION {
+                lappend ops [list JUNCTION {} [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]]
+            } \
+            $::odb::dbWireDecoder_SHORT {
+                lappend ops [list SHORT {} [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]]
+            } \
+            $::odb::dbWireDecoder_VWIRE {
+                lappend ops [list VWIRE {} [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]]
+            } \
+            $::odb::dbWireDecoder_RULE {
+                lappend ops [list RULE {} [$decoder getRule]]
+            } \
+            $::odb::dbWireDecoder_POINT {
+                lappend ops [list POINT [$decoder getJunctionId] {*}[lrange [$decoder getPoint] 0 1] [$decoder getLayer]]
+            } \
+            $::odb::dbWireDecoder_POINT_EXT {
+                lappend ops [list POINT_EXT [$decoder getJunctionId] {*}[lrange [$decoder getPoint_ext] 0 2] [$decoder getLayer]]
+            } \
+            $::odb::dbWireDecoder_VIA {
+                lappend ops [list VIA [$decoder getJunctionId] [$decoder getVia]]
+            } \
+            $::odb::dbWireDecoder_TECH_VIA {
+                lappend ops [list TECH_VIA [$decoder getJunctionId] [$decoder getTechVia]]
+            } \
+            $::odb::dbWireDecoder_RECT {
+                lappend ops [list RECT {} {*}[$decoder getRect]]
+            } \
+            $::odb::dbWireDecoder_ITERM {
+                lappend ops [list ITERM {} [$decoder getITerm]]
+            } \
+            $::odb::dbWireDecoder_BTERM {
+                lappend ops [list BTERM {} [$decoder getBTerm]]
+            } \
+            default {
+                error "trunk width: unknown wire opcode $opcode"
+            }
+    }
+    return $ops
+}
+
+# Narrow segments of a decoded wire on the given layers: a list of
+# {index x0 y0 x1 y1 layer}, where index is that of the segment's end point
+# in the opcode list and the segment runs from the point just before it,
+# both points of one path with no rule.
+proc tw_narrow_segments {ops layers} {
+    set found {}
+    set has_rule 0
+    set previous {}
+    set index 0
+    foreach op $ops {
+        switch -- [lindex $op 0] {
+            PATH - JUNCTION - SHORT - VWIRE { set has_rule 0; set previous {} }
+            RULE { set has_rule 1 }
+            POINT - POINT_EXT {
+                lassign [lrange $op 2 3] x y
+                set layer [[lindex $op end] getName]
+                if {[llength $previous] && !$has_rule && $layer in $layers} {
+                    lassign $previous px py
+                    if {$px != $x || $py != $y} { lappend found [list $index $px $py $x $y $layer] }
+                }
+                set previous [list $x $y]
+            }
+            VIA - TECH_VIA { set previous {} }
+        }
+        incr index
+    }
+    return $found
+}
+
+# Encodes the wire again from its opcodes; each point whose index is in
+# widened ends a segment that gets the net's rule on its layer, in a path
+# of its own that starts at the point before it and ends there.
+proc tw_encode {net ops widened} {
+    set wire    [$net getWire]
+    set ndr     [$net getNonDefaultRule]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set ids [dict create]
+    set wide [dict create]
+    foreach index $widened { dict set wide $index 1 }
+    set path_type {}
+    set path_rule {}
+    set previous_id {}
+    set back_at -1
+    set pending {}
+    set count [llength $ops]
+    for {set index 0} {$index < $count} {incr index} {
+        set op [lindex $ops $index]
+        set next [lindex $ops [expr {$index + 1}]]
+        set rule [expr {[lindex $next 0] eq "RULE" ? [lindex $next 2] : ""}]
+        # After a widened segment the path goes on from its end point
+        # without the rule, unless it ends there
+        if {$pending ne ""} {
+            if {[lindex $op 0] ni {PATH JUNCTION SHORT VWIRE}} { $encoder newPath $pending $path_type }
+            set pending {}
+        }
+        switch -- [lindex $op 0] {
+            PATH {
+                lassign $op - - layer type
+                # A path whose first segment is widened starts at the rule
+                set first [tw_first_segment $ops $index]
+                if {$rule eq "" && $first ne "" && [dict exists $wide $first]} {
+                    set rule [$ndr getLayerRule $layer]
+                    set back_at $first
+                }
+                if {$rule ne ""} { $encoder newPath $layer $type $rule } else { $encoder newPath $layer $type }
+                set path_type $type; set path_rule $rule; set previous_id {}
+            }
+            JUNCTION {
+                lassign $op - - old layer type
+                set id [dict get $ids $old]
+                if {$rule ne ""} { $encoder newPath $id $type $rule } else { $encoder newPath $id $type }
+                set path_type $type; set path_rule $rule; set previous_id {}
+            }
+            SHORT {
+                lassign $op - - old layer type
+                set id [dict get $ids $old]
+                if {$rule ne ""} { $encoder newPathShort $id $layer $type $rule } else { $encoder newPathShort $id $layer $type }
+                set path_type $type; set path_rule $rule; set previous_id {}
+            }
+            VWIRE {
+                lassign $op - - old layer type
+                set id [dict get $ids $old]
+                if {$rule ne ""} { $encoder newPathVirtualWire $id $layer $type $rule } else { $encoder newPathVirtualWire $id $layer $type }
+                set path_type $type; set path_rule $rule; set previous_id {}
+            }
+            RULE { }
+            POINT - POINT_EXT {
+                set old [lindex $op 1]
+                set layer [lindex $op end]
+                if {$index == $back_at} {
+                    # End of a widened first segment: the path goes on
+                    # from here without the rule, as before
+                    set id [tw_add_point $encoder $op]
+                    set pending $id
+                    set back_at -1
+                } elseif {[dict exists $wide $index] && $previous_id ne ""} {
+                    # The segment from the previous point to this one, in a
+                    # path of its own at the rule's width; the path that
+                    # follows goes on from this point as before.
+                    set layer_rule [$ndr getLayerRule $layer]
+                    $encoder newPath $previous_id $path_type $layer_rule
+                    set id [tw_add_point $encoder $op]
+                    set pending $id
+                } else {
+                    set id [tw_add_point $encoder $op]
+                }
+                dict set ids $old $id
+                set previous_id $id
+            }
+            VIA {
+                set id [$encoder addVia [lindex $op 2]]
+                dict set ids [lindex $op 1] $id
+                set previous_id {}
+            }
+            TECH_VIA {
+                set id [$encoder addTechVia [lindex $op 2]]
+                dict set ids [lindex $op 1] $id
+                set previous_id {}
+            }
+            RECT {
+                lassign [lrange $op 2 5] x0 y0 x1 y1
+                $encoder addRect $x0 $y0 $x1 $y1
+            }
+            ITERM { $encoder addITerm [lindex $op 2] }
+            BTERM { $encoder addBTerm [lindex $op 2] }
+        }
+    }
+    $encoder end
+}
+
+# Index of the second point of the path that starts at index, which ends
+# its first segment; empty where a via or another path comes first
+proc tw_first_segment {ops start} {
+    set points 0
+    for {set index [expr {$start + 1}]} {$index < [llength $ops]} {incr index} {
+        switch -- [lindex $ops $index 0] {
+            RULE { }
+            POINT - POINT_EXT { if {[incr points] == 2} { return $index } }
+            default { return "" }
+        }
+    }
+    return ""
+}
+
+proc tw_add_point {encoder op} {
+    if {[lindex $op 0] eq "POINT_EXT"} {
+        lassign [lrange $op 2 4] x y ext
+        return [$encoder addPoint $x $y $ext]
+    }
+    lassign [lrange $op 2 3] x y
+    return [$encoder addPoint $x $y]
+}
+
+# Violations of the router's rule check: a list of {layer x0 y0 x1 y1 nets}
+# in database units
+proc tw_violations {report} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set found {}
+    set nets {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            set nets {}
+            foreach source $sources {
+                if {[string match net:* $source]} { lappend nets [string range $source 4 end] }
+            }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+            lappend found [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] $nets]
+        } elseif {[regexp {^violation type} $line]} {
+            set nets {}
+        } elseif {[string trim $line] ne "" && ![regexp {^\s*(comment|cell|ref)} $line]} {
+            close $file
+            error "trunk width: unread line in $report: $line"
+        }
+    }
+    close $file
+    return $found
+}
+
+# Widens the narrow trunk-layer segments of the given nets where the router's
+# rule check allows it. Returns {segments widened, nets with a widened
+# segment, segments left narrow}.
+proc widen_trunk_wires {nets layers report {rounds 12}} {
+    detailed_route -check_only -output_drc $report
+    if {[count_violations $report] > 0} {
+        note "trunk width: the routed database has rule violations already; nothing widened"
+        return [list 0 0 0]
+    }
+    set reach [expr {round(1.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set ops [dict create]
+    set segments [dict create]
+    set widened [dict create]
+    foreach net $nets {
+        if {[$net getWire] eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
+        set name [$net getName]
+        set decoded [tw_decode [$net getWire]]
+        set found [tw_narrow_segments $decoded $layers]
+        if {![llength $found]} continue
+        dict set ops $name $decoded
+        dict set segments $name $found
+        dict set widened $name [lmap segment $found { lindex $segment 0 }]
+    }
+    set candidates [tcl::mathop::+ 0 {*}[lmap {name found} $segments { llength $found }]]
+    set changed [dict keys $widened]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        foreach name $changed {
+            tw_encode [[ord::get_db_block] findNet $name] [dict get $ops $name] [dict get $widened $name]
+        }
+        detailed_route -check_only -output_drc $report
+        set violations [tw_violations $report]
+        note [format "  trunk width round %2d: %4d segments widened, %3d rule violations" $round \
+            [tcl::mathop::+ 0 {*}[lmap {name kept} $widened { llength $kept }]] [llength $violations]]
+        if {![llength $violations]} break
+        # Each violation takes back the segments of this round's widened set
+        # that lie near it, of the trunk nets that it names, or all of a
+        # named net's where none is near
+        set changed {}
+        set back [dict create]
+        foreach violation $violations {
+            lassign $violation layer x0 y0 x1 y1 names
+            foreach name $names {
+                if {![dict exists $widened $name]} continue
+                set near {}
+                foreach segment [dict get $segments $name] {
+                    lassign $segment index sx0 sy0 sx1 sy1 slayer
+                    if {$index ni [dict get $widened $name]} continue
+                    if {$slayer eq $layer
+                        && min($sx0, $sx1) - $reach <= $x1 && max($sx0, $sx1) + $reach >= $x0
+                        && min($sy0, $sy1) - $reach <= $y1 && max($sy0, $sy1) + $reach >= $y0} {
+                        lappend near $index
+                    }
+                }
+                if {![llength $near]} {
+                    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+                    note [format "  trunk width: %s named by a violation on %s at (%.2f, %.2f) with no widened segment near; all taken back" \
+                        $name $layer [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+                    set near [dict get $widened $name]
+                }
+                dict lappend back $name {*}$near
+                if {$name ni $changed} { lappend changed $name }
+            }
+        }
+        dict for {name indices} $back {
+            dict set widened $name [lmap index [dict get $widened $name] { if {$index in $indices} continue; set index }]
+        }
+        if {![llength $changed]} {
+            error "trunk width: $report names no widened trunk net"
+        }
+    }
+    if {[llength $violations]} {
+        # Still not clean: every wire goes back to what the router wrote
+        foreach name [dict keys $widened] {
+            tw_encode [[ord::get_db_block] findNet $name] [dict get $ops $name] {}
+        }
+        note "trunk width: violations left after $rounds rounds; all wire back as routed"
+        return [list 0 0 $candidates]
+    }
+    set count [tcl::mathop::+ 0 {*}[lmap {name kept} $widened { llength $kept }]]
+    set net_count [llength [lmap {name kept} $widened { if {![llength $kept]} continue; set name }]]
+    return [list $count $net_count [expr {$candidates - $count}]]
+}
