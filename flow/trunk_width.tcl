@@ -3,7 +3,7 @@
 #==============================================================================
 # The router writes pieces of a rule net's wire at the default width (taper)
 # near pins and where it could not keep the rule's spacing, and keeps no
-# request to stop (tools/README.rst, Router behaviour). On the routed
+# request to stop (tools/README.rst, section Router behaviour met on this block). On the routed
 # database each such piece on a trunk layer is given the rule again, one
 # segment at a time, and the router's own rule check then judges the result:
 # a widened segment that touches any violation goes back to the default
