@@ -253,28 +253,31 @@ fails with every trunk net listed as not routed.
 Results
 -------
 
-The results on the routed layout of run R61 (build/pd/final.def of the
+The results on the routed layout of run R68 (build/pd/final.def of the
 clean ``make signoff``, parasitics extracted from the wires with the maximum
-rules and the kit's via resistances) are given below. The run took 10 s.
+rules and the kit's via resistances) are given below. The run took 12 s.
 
 ==================== ============== ============== =====================================
 Item                 Figure         Limit          Result
 ==================== ============== ============== =====================================
 Clock sinks          12,842 pins    all reached    PASS, 12,828 flip-flops and 14 SRAM
                                                    clock pins
-Insertion delay clk  3.279 ns       3.5 ns         PASS
-Skew clk             0.538 ns       0.6 ns         PASS, 2.741 to 3.279 ns
+Insertion delay clk  3.280 ns       3.5 ns         PASS
+Skew clk             0.538 ns       0.6 ns         PASS, 2.741 to 3.280 ns
 Insertion delay pclk 0.782 ns       3.5 ns         PASS
 Skew pclk            0.014 ns       0.6 ns         PASS
 Clock transition     0.456 ns       0.5 ns         PASS, 0 of 19,576 pins over
 Trunk rule assigned  0 of 783 nets  0 nets         PASS
                      without it
-Trunk wiring         63 of 783      0 nets         FAIL, up to 35.1 um a net below the
+Trunk wiring         36 of 783      0 nets         FAIL, up to 30.4 um a net below the
                      nets off the                  rule's width and up to 10.5 um off
                      rule                          met3 and met4
 ==================== ============== ============== =====================================
 
-On the layout of run R25 the check read 3.194 ns, 0.545 ns, a transition of
+On the layout of run R61, before the ECO stage gave the trunk rule's width
+back, the trunk wiring read 63 of 783 nets (up to 35.1 um a net below the
+rule's width); the other items read as in R68 but for 3.279 ns of clk
+insertion. On the layout of run R25 the check read 3.194 ns, 0.545 ns, a transition of
 0.616 ns on 52 of 19,064 pins and 14 of 528 trunk nets off the rule.
 On the layout of run R10 the check read 3.386 ns, 0.549 ns, a transition of
 0.634 ns on 44 pins (read after that run, when the item was added) and 38 of
@@ -305,8 +308,9 @@ narrowed_wire   The trunk net with the most met3 and met4 wiring   FAIL on the r
                 the rule loses it.                                 FAIL on the rule, naming that net
 =============== ================================================== ==========================================
 
-On the routed layout of run R61 both cases failed as listed, and the
-script passed (76 s). In the wrong_limits case all 19,576 clock pins were
+On the routed layout of run R68 both cases failed as listed, and the
+script passed (40 s). In the wrong_limits case all 19,576 clock pins were
 over the 0.05 ns transition limit. In the narrowed_wire case the trunk
-wiring count rose from 63 to 64 nets, and the skew of clk stayed at
-0.538 ns.
+wiring count rose from 36 to 37 nets, and the skew of clk, on that net's
+narrower wire, read 0.561 ns. On R61's layout the count rose from 63 to
+64.

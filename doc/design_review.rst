@@ -14,8 +14,8 @@ below was worked through a concrete case, the plan was fixed, and a test or
 run covers it. The table gives each finding, its severity, the fix and the
 covering test or run. Runs named "bench" are testbench runs of the document
 Hydraulic model engine: verification. The column Status gives the result of the
-covering test or run at run R61, the release layout, and names that run in
-every row. Run R61 is a clean ``make signoff``, which ends SIGNOFF PASS
+covering test or run at run R68, the release layout, and names that run in
+every row. Run R68 is a clean ``make signoff``, which ends SIGNOFF PASS
 with every sign-off check passing, and the bench runs that sign-off holds
 (12 runs, 16 of 16 items) give the bench statuses. The model tests pass on
 the model of the same commit in the CI run named in the README.
@@ -42,7 +42,7 @@ the model of the same commit in the CI run named in the README.
        the routed design.
      - Passes: signoff electrical on the routed layout, every SRAM output
        within its 27.56 fF limit, the worst u_area_0 dout0[3] at 21.86 fF at
-       ss_100C_1v60 (R61; 21.93 fF in R42). The placement report of R61, equal to R42's, shows two SRAM
+       ss_100C_1v60 (R68; 21.93 fF in R42). The placement report of R68, equal to R42's, shows two SRAM
        output nets over the limit before repair, the worst u_cam dout0[11] at 31.6 fF.
    * - DR-2
      - High
@@ -53,7 +53,7 @@ the model of the same commit in the CI run named in the README.
        and output overlap the neighbouring frames.
      - Bench run workload (FIGURE substep_cycles and frame_cycles, fails above
        40 and 80); goal bench_frame_cycles.
-     - Passes: 38 and 78 cycles, goal met (R61 bench)
+     - Passes: 38 and 78 cycles, goal met (R68 bench)
    * - DR-3
      - High
      - An APB write is in flight when rst_n falls. The clk side is cleared, the
@@ -65,7 +65,7 @@ the model of the same commit in the CI run named in the README.
        has been seen low. A refused access is never performed later.
      - Bench runs reset_core and reset_both (assertion swept over every cycle
        of an access, then an access in the first cycle after release).
-     - Passes (R61 bench)
+     - Passes (R68 bench)
    * - DR-4
      - High
      - The APB bridge's clock gate was enabled by the sequencer. With rst_n low
@@ -76,7 +76,7 @@ the model of the same commit in the CI run named in the README.
        pending.
      - Bench runs apb_tables and reset_core (accesses while the clk domain is
        in reset and while the engine is idle); gating slack in signoff timing.
-     - Passes, gating slack included (R61 bench and signoff slack, with the
+     - Passes, gating slack included (R68 bench and signoff slack, with the
        gate copies as the leaves of the clock tree)
    * - DR-5
      - Medium
@@ -85,7 +85,7 @@ the model of the same commit in the CI run named in the README.
      - G is the full slope below DP_LAMINAR and half above it, a one-bit shift
        chosen by the comparator that forms u.
      - Model test of the stiff case; bench run stiff.
-     - Passes (model test and R61 bench)
+     - Passes (model test and R68 bench)
    * - DR-6
      - Medium
      - Point i + 1 left the table at its edges: pressure at saturation wrapped
@@ -94,7 +94,7 @@ the model of the same commit in the CI run named in the README.
      - The index is clamped to [0, n - 2] and the fraction saturates. Only the
        cam table wraps.
      - Bench run grid_edges.
-     - Passes (R61 bench)
+     - Passes (R68 bench)
    * - DR-7
      - Medium
      - Three pressure read ports could not feed the property unit and two
@@ -102,7 +102,7 @@ the model of the same commit in the CI run named in the README.
      - One read port for the property unit, two for each pipe and one shared
        by the needle unit and output stage.
      - Bench FIGURE substep_cycles.
-     - Passes: 38 cycles (R61 bench)
+     - Passes: 38 cycles (R68 bench)
    * - DR-8
      - Medium
      - All corner products of band P crossed to band Q, about 253 signals
@@ -110,17 +110,19 @@ the model of the same commit in the CI run named in the README.
      - K is summed in band P, so fewer bits cross. The port-0 write bus is
        shared by all macros and runs through the edge margins.
      - Global-route congestion at the first placement, in the table of runs.
-     - Routed clean: 47 overflowing edges left at global route (R61, whose
+     - Routed clean: 47 overflowing edges left at global route (R68, whose
        global route is R42's, counted anew in R43; 30 by the earlier count,
        which left out edges over on one layer only), no router marker and no
-       DRC fault on the frozen outline (R61). The
+       DRC fault on the frozen outline (R68). The
        overflow is listed in the document Hydraulic model engine: integration notes,
-       section Open items. On R61's layout the write bus reaches u_area_0
+       section Open items. On R68's layout the write bus reaches u_area_0
        through the east end of the area band, not the west margin; leading
        that bus in from the band's west end overflowed the band (runs R52
        to R60). Two nets of the band that R42's detailed routing led about
-       1.6 mm round an area memory are routed again by the ECO stage in R61,
-       where no net runs over four times its half-perimeter.
+       1.6 mm round an area memory are routed again by the ECO stage from R61
+       on; in R68 no net runs over four times its half-perimeter. Placement
+       seeds 8 and 9 on the same flow end global routing at 1,313 and 2,578
+       edges (runs R58 and R62 to R67): 47 is a favourable draw.
    * - DR-9
      - High
      - u_cam at the south-edge centre overlapped u_area_1 by 165 um in height.
@@ -128,7 +130,7 @@ the model of the same commit in the CI run named in the README.
        the first synthesis chooses it.
      - signoff macros check; the floorplan check in CI.
      - Passes: floorplan check (28 passed) and signoff macros (11 of 11)
-       (R61)
+       (R68)
    * - DR-10
      - Low
      - The plan's utilization did not follow from its own numbers.
@@ -136,7 +138,7 @@ the model of the same commit in the CI run named in the README.
        listed by area.
      - The floorplan check in CI; the derivation in the floorplan document.
      - Passes: 45.0% derived from the frozen netlist at the outline
-       1,676 x 2,514 um, 49.3% placed (R61 floorplan check)
+       1,676 x 2,514 um, 49.3% placed (R68 floorplan check)
    * - DR-11
      - Low
      - SRAM address and control pins have a 0.04 ns transition limit that no
@@ -147,7 +149,7 @@ the model of the same commit in the CI run named in the README.
      - signoff electrical with the listed pins; placement report of those
        pins' transition.
      - Passes in signoff electrical with the 148 pins listed, the worst SRAM
-       input at 0.567 ns against the SDC's 0.8 ns (R61)
+       input at 0.567 ns against the SDC's 0.8 ns (R68)
    * - SR-1
      - High
      - The pump's inlet and delivery valves followed sign(dp), so the rail
@@ -157,7 +159,7 @@ the model of the same commit in the CI run named in the README.
        dp. The metering inlet and delivery valve set it.
      - Model test of a pump stroke against the expected physical behaviour;
        bench run pump_stroke.
-     - Passes (model test and R61 bench)
+     - Passes (model test and R68 bench)
    * - SR-2
      - High
      - A reset synchronizer aligns only release, so presetn asserted near a
@@ -167,7 +169,7 @@ the model of the same commit in the CI run named in the README.
        synchronizer, for assertion and release, and clears the handshake there
        synchronously. The minimum reset length includes that delay.
      - Bench run reset_both; signoff crossings.
-     - Passes, signoff crossings included (R61)
+     - Passes, signoff crossings included (R68)
    * - SR-3
      - Medium
      - A second Newton step in both reciprocal units and one more cycle for the
@@ -176,8 +178,8 @@ the model of the same commit in the CI run named in the README.
        measured by the model test. A volume is updated as soon as its sums are
        complete, so the rail and the last volume take consecutive cycles.
      - Bench FIGURE substep_cycles.
-     - Passes: 38 cycles (R61 bench); 2^-13.47 and 2^-16.00 measured by the
-       model test in CI on the model of R61's commit
+     - Passes: 38 cycles (R68 bench); 2^-13.47 and 2^-16.00 measured by the
+       model test in CI on the model of R68's commit
    * - SR-4
      - Medium
      - Idle was undefined, so a table write while a frame ran could take port
@@ -186,11 +188,11 @@ the model of the same commit in the CI run named in the README.
        table, memory or parameter access while not idle ends with pslverr and
        has no effect. crank_ready is low while RUN is clear.
      - Bench run apb_tables.
-     - Passes (R61 bench)
+     - Passes (R68 bench)
    * - SR-5
      - Medium
      - A needle resting on its seat could report a seat contact every frame.
      - An event is flagged only when the needle arrives at a limit it was not
        at before the sub-step, ORed over both sub-steps.
      - Model test and bench run contacts.
-     - Passes (model test and R61 bench)
+     - Passes (model test and R68 bench)

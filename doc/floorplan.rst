@@ -194,7 +194,7 @@ Global-route capacity, met1 / met2   0.45 / 0.35   0.30 / 0.30
 ==================================== ============= =============
 
 Taller bands and a lower placement density were tried and drew more logic
-into the crowded bands, so they were not kept. On the layout of run R42 (and of R61, whose global route is the same),
+into the crowded bands, so they were not kept. On the layout of run R42 (and of R61 and R68, whose global route is the same),
 the first global route leaves 174 edges over their adjusted capacity; the
 stage then pads the cells round the crowded edges (those over on the summed
 layers of their direction) and moves them a little, round by round, which
@@ -225,7 +225,19 @@ area memory; from run R61 the ECO stage routes any net led over four times
 its half-perimeter and 500 um beyond again, ahead of the others, and keeps
 that route only if no ECO check fails, which takes both detours away. The count at the end of the stage is the residue that the
 router leaves once the routes fit the real tracks, and it follows the
-placement: the same flow with another placement seed ends at 1,313 edges.
+placement: the same flow with placement seeds 8 and 9 ends at 1,313 and
+2,578 edges (runs R58 and R62). With seed 9 the whole central channel
+between the density memories overflows, with band P and band N at its
+mouth and the area band along its length (runs/images/r62_congestion.png);
+with seed 8 band P and band N west of the channel's mouth, the west margin
+along u_bulk_even and the east end of the area band. Routability-driven
+placement with the layer adjustments set before it (89, 1,153 and 2,735
+edges for seeds 7, 8 and 9) and placement without timing (4,601 and 1,718
+for seeds 7 and 8) do not narrow that spread (runs R62 to R67,
+runs/r62_placement_draws.rst). The 47 edges of the released layout are
+therefore a favourable draw of the present flow, and a settled fix has to
+give the central channel, the band mouths and the area band room for
+every draw, not for one seed.
 A band 85.5 or 99.3 um high draws more logic into it and stays tightest at
 its east end; the write bus of u_area_0 led in from the band's west end
 fills the band's west half; u_area_0 moved 100 um east opens the band at
@@ -299,7 +311,7 @@ is first mended by making the capturing leaf slower, within the latest
 arrival and with no hold miss (runs R34 to R39). pclk, with 99 registers
 near its port, keeps the tree builder's tree.
 
-The levels of the tree on the routed layout of run R61 (the tree of run R42) are counted below,
+The levels of the tree on the routed layout of run R68 (the tree of run R42) are counted below,
 by ``python3 scripts/clock_levels.py build/pd/final.def``. Every level but
 the leaves drives trunk nets.
 
@@ -327,24 +339,30 @@ ECO stage's balance after the relays.
 
 Every net above the leaves has the trunk rule, double width and double
 spacing on met3 and met4, and the router holds it on those layers. The
-project's clock check on the routed layout of run R61 reads:
+project's clock check on the routed layout of run R68 reads:
 
 ======================= ==================== ============ ==========================================
 Item                    Measured             Target       Verdict
 ======================= ==================== ============ ==========================================
-Insertion delay, clk    3.279 ns             3.5 ns       passes
+Insertion delay, clk    3.280 ns             3.5 ns       passes
 Skew, clk               0.538 ns             0.6 ns       passes
 Insertion delay, pclk   0.782 ns             3.5 ns       passes
 Clock transition        0.456 ns worst of    0.5 ns       passes
                         19,576 pins
 Trunk rule assigned     783 of 783 nets      all          passes
-Trunk wiring            63 of 783 nets with  none         fails: up to 35.1 um a net below the
+Trunk wiring            36 of 783 nets with  none         fails: up to 30.4 um a net below the
                         some wire off the                 rule's width and up to 10.5 um off met3
                         rule                              and met4
 ======================= ==================== ============ ==========================================
 
 The router tapers a rule net's wire near its pins and cannot be told not to
-(run R12). The attempts at the trunk rule are recorded in runs R11 to R18,
+(run R12). From run R68 the ECO stage gives the rule's width back to such
+wire on met3 and met4 wherever the router's rule check allows it (2,062
+segments on 378 nets), which takes the failing nets from 63 (R61) to 36:
+17 with met1 or met2 pieces where the router lands the via stack beyond
+the check's pin-access reach, 18 with segments that the rule check does
+not let widen beside power-grid via pads and signal wires, and one with
+both (runs/r68_trunk_width.rst). The attempts at the trunk rule are recorded in runs R11 to R18,
 those at the transition in runs R15 to R18 and R26 to R39.
 
 Pins

@@ -8,12 +8,13 @@ The hydraulic model engine is delivered as one hardened block,
 ``hydraulic_engine``, for the plant-model ASIC's top. This document says what
 the top must provide and what it receives. Ports, registers and reset
 behaviour are given in the document Hydraulic model engine: ports and
-registers. The figures below come from the routed layout of run R61, the
+registers. The figures below come from the routed layout of run R68, the
 release layout, built by ``make signoff`` from a clean clone with the flow of
-commit 4e01cd6, and from ``make views`` and ``make timing-reports`` on that
-layout. R61's placement, clock tree and netlist are those of run R42, the
-layout of release 1.1; only the routes of two nets and their neighbours
-differ (section Open items).
+commit 22be724, and from ``make views`` and ``make timing-reports`` on that
+layout. R68's placement, clock tree and netlist are those of run R42, the
+layout of release 1.1; the routes of two signal nets and their neighbours
+(from R61) and the width of part of the clock trunk wire differ (section
+Open items).
 
 Placement in the chip
 =====================
@@ -37,7 +38,7 @@ Pins and pin order
 Pin groups
 ----------
 
-The pins of each edge are listed below for run R61. Spans are measured along
+The pins of each edge are listed below for run R68. Spans are measured along
 the edge, from the south end on the west and east edges and from the west
 end on the south edge.
 
@@ -93,7 +94,7 @@ committed one, and it prints every pin that was added, removed or moved.
 The neighbours build from the committed files, so a moved pin must never
 reach them unnoticed. After a deliberate change, ``make pins-update`` copies
 the fresh files over the committed ones, which are then committed with the
-change and sent to both neighbours. On the layout of run R61 the fresh files
+change and sent to both neighbours. On the layout of run R68 the fresh files
 equal the committed ones (36 west, 193 east and 128 south pins), so the pin
 order is that of run R10.
 
@@ -121,10 +122,10 @@ block use met1 to met4 only.
 The specification allows a static drop of 3% on each rail for the block as
 one level. In a chip that adds a level above it, that figure must be shared
 out between the levels, because the drops add. The top's own grid and the
-block's grid together must stay within it. The sign-off of run R61 read
-0.842 mV (0.047%) on VGND with the block fed at every met5 pin, and 123.11 mW
+block's grid together must stay within it. The sign-off of run R68 read
+0.842 mV (0.047%) on VGND with the block fed at every met5 pin, and 123.12 mW
 at the typical corner under the bench's workload, of which 62.04 mW is the
-SRAMs' and 29.59 mW the clock network's. Run R10 read 111.78 mW, with
+SRAMs' and 29.60 mW the clock network's. Run R10 read 111.78 mW, with
 18.38 mW in the clock network, so nearly all of the rise is there, where the
 clock-gate copies now form the leaves of the clk tree. Both figures
 are estimates, because the SRAMs' power comes from their typical-only views,
@@ -140,40 +141,40 @@ clk (80 MHz) enters at the west edge and pclk (50 MHz) at the south edge,
 and the two are asynchronous. Port delays are counted from the mean clock
 arrival at the block's registers, so the top clocks its registers that talk
 to the block at the block's clock pin plus the mean arrival below. The
-figures of run R61 are given below in ns, with the long-life derates. The
+figures of run R68 are given below in ns, with the long-life derates. The
 sign-off command reads its own extraction, and the views and the timing
 reports read the flow's, which makes clk about 0.14 ns later at ss.
 
 ====== ============ ================ ================ ============ ============
 Clock  Corner       Mean, sign-off   Mean, views      Earliest     Latest
 ====== ============ ================ ================ ============ ============
-clk    ss_100C_1v60 2.648            2.785            2.397        3.279
-clk    ff_n40C_1v95 0.983            1.005            0.851        1.192
-pclk   ss_100C_1v60 0.701            0.727            0.670        0.782
+clk    ss_100C_1v60 2.648            2.786            2.398        3.280
+clk    ff_n40C_1v95 0.983            1.005            0.851        1.193
+pclk   ss_100C_1v60 0.702            0.727            0.671        0.782
 pclk   ff_n40C_1v95 0.278            0.284            0.262        0.306
 ====== ============ ================ ================ ============ ============
 
 Earliest and latest are the early and late arrivals at the register clock
-pins in the record Timing reports of run R61, with the sign-off driver on the
+pins in the record Timing reports of run R68, with the sign-off driver on the
 clock pins. The timing models' clock-tree arcs give the arrivals without a
 driver, 2.014 to 2.851 ns for clk at ss_100C_1v60.
 
 The clk tree ends in copies of the clock gates, which drive the registers
 (document Hydraulic model engine: floorplan, section Clock tree). The table
-below gives the spread of the arrivals on the layout of run R61. The
+below gives the spread of the arrivals on the layout of run R68. The
 registers at the ports are those that launch or capture a port path, and
 their spread is measured from the mean arrival.
 
 ============================== ============ ============ ============ ===============
 Figure                         Clock        Measured     Limit        Source
 ============================== ============ ============ ============ ===============
-Insertion delay                clk          3.279 ns     3.5 ns       Clock check
+Insertion delay                clk          3.280 ns     3.5 ns       Clock check
 Skew, all sinks                clk          0.538 ns     0.6 ns       Clock check
 Insertion delay                pclk         0.782 ns     3.5 ns       Clock check
 Skew, all sinks                pclk         0.014 ns     0.6 ns       Clock check
-Port registers from the mean   clk          0.285 ns     0.5 ns       Sign-off, ss
+Port registers from the mean   clk          0.282 ns     0.5 ns       Sign-off, ss
 Port registers from the mean   pclk         0.006 ns     0.6 ns       Sign-off, ss
-Register clock-pin slew        both         143.98 ps    150 ps       Sign-off, tt
+Register clock-pin slew        both         143.97 ps    150 ps       Sign-off, tt
 ============================== ============ ============ ============ ===============
 
 The clock check reads the routed layout with its own extraction at
@@ -224,7 +225,7 @@ rst_n   West  y = 1,258.34, met3     160 ns         at most 6.82 ns at most 16.0
 presetn South x = 1,258.10, met4     160 ns         at most 6.82 ns at most 16.06 ns
 ======= ===== ====================== ============== =============== ===============
 
-The delays are the worst of both pins at ss_100C_1v60 (run R61), against
+The delays are the worst of both pins at ss_100C_1v60 (run R68), against
 bounds of 12.5 ns in func and 50 ns in shift. In test mode the synchronizers
 are bypassed, so the tester must change the resets only while both clocks
 are stopped.
@@ -237,12 +238,12 @@ The constraints time two modes. In ``func`` scan_en and test_mode are 0. In
 and test_mode from its test controller and holds them at 0 in functional
 operation. scan_en reaches every scan flip-flop through the block's own
 buffer tree and loads its pin with 0.024 pF, and test_mode loads its pin
-with 0.016 pF, against 0.015 pF at run R10 (timing model of run R61 at
+with 0.016 pF, against 0.015 pF at run R10 (timing model of run R68 at
 ss_100C_1v60). Both are held constant in each mode, so their change between
 shift and capture is not timed by the block and must be timed by the top's
 test constraints.
 
-The scan chains of run R61 are listed below. Each chain holds one clock
+The scan chains of run R68 are listed below. Each chain holds one clock
 domain, so no lockup latch is needed.
 
 ======= ====== ============== =============================
@@ -254,7 +255,7 @@ Chain   Clock  Flip-flops     Ports
 
 Chains 0 to 6 hold 12,729 flip-flops in all. Shifting the longest chain
 through takes 1,819 cycles of clk. Scan shift through all eight chains of
-the routed netlist of run R61 passes the project's own check, and so does
+the routed netlist of run R68 passes the project's own check, and so does
 the four-state check of the same netlist.
 
 Hand-off views
@@ -307,10 +308,10 @@ The typical model is nominal. The top must therefore not derate the block's
 model cell again, and sets ``set_timing_derate -cell_delay 1.0`` on it when
 its own grade covers every cell.
 
-The clk model of run R61 gives a minimum period of 12.41 ns at ss_100C_1v60
+The clk model of run R68 gives a minimum period of 12.41 ns at ss_100C_1v60
 (clock uncertainty included), 0.09 ns under the period, and pulse widths of at
 least 2.04 ns high and 1.42 ns low over the transitions of its table. The
-model gives each reset a setup arc against its own clock (1.079 ns for rst_n
+model gives each reset a setup arc against its own clock (1.077 ns for rst_n
 and -0.450 ns for presetn at ss, at ideal transitions).
 The resets remain asynchronous to the top's clocks (section Resets). The
 layout tool leaves exceptions with -through or -to out of a model. Those of
@@ -323,7 +324,7 @@ Comparison with the block's own timing
 ``make views`` compares every model with the timing of the routed block in
 the session that wrote it, with the same parasitics and constraints, at
 ideal input transitions and the 10 fF output load. On the layout of run
-R61, input setup and hold equal the block's to the picosecond, and
+R68, input setup and hold equal the block's to the picosecond, and
 clock-to-output and clock-tree arcs differ by at most 0.9%, because the
 grade derates wires by 1.05 and not by the cell derate, and because an
 output's delay is interpolated between the first two loads of its table. No
@@ -351,7 +352,7 @@ supply pin turned signal, an SDC that sources the sign-off helper and one
 with an unknown command) and passes only if every one fails.
 
 ============================ ================================================== ==========================================
-Check                        Rule                                               Run R61
+Check                        Rule                                               Run R68
 ============================ ================================================== ==========================================
 Abstract against the DEF     Outline equals the die; every signal pin with its  5 of 5 items pass; 357 signal pins,
 (scripts/abstract_check.py)  direction, layer and shape at the die edge;        92 straps a rail
@@ -360,7 +361,7 @@ Abstract against the DEF     Outline equals the die; every signal pin with its  
 Abstract read by OpenROAD    BLOCK of the die's size, 357 signal pins, VPWR     3 of 3 items pass
 (scripts/abstract_read.tcl)  and VGND on met5 only
 SDC read alone               No sourced file, path or environment variable;     func: setup +0.086 ns, hold +0.340 ns;
-(scripts/sdc_check.tcl)      read in OpenROAD with the kit's cells and the      shift: setup +20.695 ns, hold +0.340 ns
+(scripts/sdc_check.tcl)      read in OpenROAD with the kit's cells and the      shift: setup +20.696 ns, hold +0.340 ns
                              views only; both clocks; timed at ss_100C_1v60
 Pin order                    Fresh files equal the committed ones               equal
 (scripts/pin_order_check.py)
@@ -382,7 +383,7 @@ folder and the timing reports 15 s.
 paths at ss_100C_1v60 and ff_n40C_1v95 of each mode, by path group, with a
 summary of insertion delay, skew and the largest transitions, into
 reports/ in the views folder. Short excerpts are kept in the record Timing
-reports of run R61.
+reports of run R68.
 
 Software
 ========
@@ -397,20 +398,22 @@ parameter registers are cleared by rst_n and must be loaded again.
 Open items
 ==========
 
-The items below are open on the layout of run R61. The first two are targets
+The items below are open on the layout of run R68. The first two are targets
 of the specification that the layout misses; they stand in signoff/pending,
 and the block is therefore not signed off, although the sign-off command ends
 SIGNOFF PASS.
 
-- Clock trunk wiring. 63 of 783 trunk nets are off the trunk rule (double
-  width and spacing on met3 and met4) in the clock check of run R61, the same nets as in run R42. 48 of
-  them keep up to 35.1 um of wire a net below the rule's width (the router
-  tapered such wire near pins and at jogs on the nets read in run R25), and
-  18 keep up to 10.5 um of
-  wire off met3 and met4, most of them with one or two vias there. Three
-  nets have both. The rule is assigned to every trunk net. The check fails,
+- Clock trunk wiring. 36 of 783 trunk nets are off the trunk rule (double
+  width and spacing on met3 and met4) in the clock check of run R68 (63 in
+  R61 and R42). The ECO stage gives the rule's width back to the wire that
+  the router tapered wherever the router's rule check allows it. 18 nets
+  keep up to 30.4 um of wire a net below the rule's width, where a wider
+  segment would break the spacing to a power-grid via pad or a signal
+  wire, and 17 keep up to 10.5 um of wire off met3 and met4, met1 and met2
+  pieces between a pin and the via stack beyond the check's pin-access
+  reach, most of them with one or two vias there. One net has both. The rule is assigned to every trunk net. The check fails,
   although sign-off passes its routing and DRC checks.
-- Global-route overflow. The global route of runs R42 and R61, which is the same, ended with 47 gcell
+- Global-route overflow. The global route of runs R42, R61 and R68, which is the same, ended with 47 gcell
   edges (48 tracks) over their adjusted capacity, none short of tracks, 21
   of them at the east end of the band between the two area memories and the
   rest single edges, among them the north-east corner of the cam memory. The
@@ -422,13 +425,16 @@ SIGNOFF PASS.
   DRC fault, no open and no short. On R42's layout it led two nets of the
   band (net1713 and net27024, 205 and 213 um between their pins) about
   1.6 mm round an area memory; from R61 the ECO stage routes such nets
-  again, and no net of R61 runs over four times its half-perimeter. Runs
+  again, and no net of R68 runs over four times its half-perimeter. Runs
   R52 to R60 traced the overflow to the band's load and to the placement
-  (the record of those runs).
+  (the record of those runs), and runs R62 to R67 show that 47 edges is a
+  favourable placement draw: seeds 8 and 9 of the same flow end at 1,313
+  and 2,578 edges, at the central channel between the density memories,
+  the band mouths and the area band.
 - Parasitics of the views. The flow's extraction, from which the SPEF files
   and models are written, reads slower than the sign-off command's. The
-  worst clk setup slack at ss_100C_1v60 is +0.086 ns with it and +0.285 ns
-  at sign-off, and the mean clk arrival 2.785 ns against 2.649 ns. A top that
+  worst clk setup slack at ss_100C_1v60 is +0.085 ns with it and +0.283 ns
+  at sign-off, and the mean clk arrival 2.786 ns against 2.648 ns. A top that
   times the block flat with these files is pessimistic by that much.
 - SRAM views. The SRAMs have typical-only views, derated by 1.144 and 0.900.
   Every figure of a path through an SRAM is an estimate, among them the

@@ -40,8 +40,12 @@ R52-R60   Where the overflow comes from: the router's residue, the area
           band's load, placement draws; two detours on R42's layout
 R61       The detours routed again by the ECO stage; make signoff on a
           clean clone, the layout of release 1.2
+R62-R67   Placement draws of the present flow, with routability-driven
+          placement and without timing
+R68       The trunk rule's width given back by the ECO stage; make signoff
+          on a clean clone, the layout of release 1.3
 ========= ==================================================================
 
-The hand-off timing reports of R61 are excerpted in timing_reports.rst, and
+The hand-off timing reports of R68 are excerpted in timing_reports.rst, and
 the maps of the global route's overflow of R10, R25, R42, R51, R53, R55,
-R56, R58 and R59 lie in images/.
+R56, R58, R59, R62 and R65 lie in images/.

@@ -60,3 +60,10 @@ R58,2026-12-24,9d2a039 + seed,global_route,,,-0.585,-4.548,0.101,1313,,"the pres
 R59,2026-12-24,9d2a039 + macro move,global_route,,,0.191,0.0,0.102,970,,"u_area_0 100 um east of the west edge, band open at both ends: first route 726, tightest at the mouth of the channel under u_area_0, stopped at 970; not kept"
 R60,2026-12-24,9d2a039 + macro move + seed,global_route,,,0.376,0.0,0.103,401,,"R59 with placement seed 8: first route 345, stopped at 401, tightest in band N; not kept"
 R61,2026-12-24,4e01cd6,signoff,83276,1083963,0.285,0.0,0.066,47,0,"clean make signoff with the ECO stage's detour step: net1713 and net27024 (1.6 mm round an area memory on R42) routed again, no net over four times its half-perimeter; SIGNOFF PASS, 29 checks, record 17 of 17; own checks: insertion 3.279 ns, skew 0.538 ns, transition 0.456 ns pass, trunk wiring 63 of 783 fails (pending row); scan shift, four-state and floorplan pass; stages to detailed routing and the netlist equal R50's; 52 min"
+R62,2026-12-24,22be724 + seed,global_route,,,-0.434,-2.784,-0.003,2578,,"the present flow with placement seed 9: first route 2,250, after repair 2,835, end 2,578; the central channel between the density memories, band P and band N at its mouth and the area band overflow (runs/r62_placement_draws.rst); not kept"
+R63,2026-12-24,22be724 + placement mode + seed,global_route,,,0.320,0.0,0.100,89,,"routability-driven global placement (inflation target 0.70, layer adjustments set before it), seed 7: first route 185, end 89 (R61's draw: 174 and 47); not kept"
+R64,2026-12-24,22be724 + placement mode + seed,global_route,,,0.110,0.0,0.100,1153,,"R63's placement mode with seed 8: first route 949, end 1,153 (R58 on the present flow: 693 and 1,313); not kept"
+R65,2026-12-24,22be724 + placement mode + seed,global_route,,,-1.678,-5.732,0.100,2735,,"R63's placement mode with seed 9: first route 2,196, end 2,735, setup -1.678 ns after repair; not kept"
+R66,2026-12-24,22be724 + placement mode + seed,global_route,,,-0.701,-8.787,0.075,4601,,"global placement without timing, seed 7: first route 1,537, end 4,601, logic spread into the area band's east end; not kept"
+R67,2026-12-24,22be724 + placement mode + seed,global_route,,,-0.747,-13.797,0.100,1718,,"global placement without timing, seed 8: first route 1,504, end 1,718; not kept"
+R68,2026-12-24,22be724,signoff,83276,1083963,0.283,0.0,0.067,47,0,"clean make signoff with the ECO stage's trunk width step: 2,062 trunk wire segments on 378 nets given the rule's width back, 137 left narrow; SIGNOFF PASS, 29 checks, record 17 of 17; own checks: insertion 3.280 ns, skew 0.538 ns, transition 0.456 ns pass, trunk wiring 36 of 783 fails (pending row; R61: 63); scan shift, four-state and floorplan pass; 48 min"

@@ -12,9 +12,9 @@ long-life grade.
 
 <img src="doc/images/routed.png" width="240" alt="Routed layout: property memories in two rows at the north, area memories and cam memory at the south-west, logic in the bands and the south-east">
 
-The picture shows the routed layout of run R61.
+The picture shows the routed layout of run R68.
 
-## Release 1.2
+## Release 1.3
 
 The block is not signed off. The sign-off command ends SIGNOFF PASS on the
 release layout, but the specification also asks for the project's clock
@@ -22,77 +22,79 @@ trunk wiring check to pass and for no global-route overflow before detailed
 routing, and neither is met: both stand in signoff/pending with their best
 figures and causes after the attempts recorded in runs/ (see Open below).
 The hand-off and the release go on from the best routed database, that of
-run R61.
+run R68.
 
-Release 1.2 is tagged v1.2. Its layout is that of commit 4e01cd6, run R61,
+Release 1.3 is tagged v1.3. Its layout is that of commit 22be724, run R68,
 built from a clean clone with an empty build folder and an empty HOME by
-`make signoff` (52 min), which ends SIGNOFF PASS with every sign-off check
+`make signoff` (48 min), which ends SIGNOFF PASS with every sign-off check
 passing (29 checks, the record 17 of 17). Of the project's own checks,
 clock insertion, skew and transition, scan shift through every chain,
 four-state outputs and the floorplan and scan targets pass; the trunk
-wiring check fails and stays open in signoff/pending, so make exits 2.
+wiring check fails on 36 of 783 trunk nets (63 in R61) and stays open in
+signoff/pending, so make exits 2.
 `signoff run signoff/hydraulic_engine.toml --release` on the same layout
-ends SIGNOFF PASS with 29 checks (the record 17 of 17, 29 min); it does not
+ends SIGNOFF PASS with 29 checks (the record 17 of 17, 39 min); it does not
 run the project's own checks. The hand-off views,
 timing reports and layout picture were built by `make views`, `make
 timing-reports` and `make picture` in the same build (the document
-Hydraulic model engine: integration notes). CI (`bash .ci/run`, which runs
-`make ci`) passed on a clean clone of commit c2154a1 with an empty HOME (10
-passed, 0 failed, 8 min).
+Hydraulic model engine: integration notes). Later commits change documents
+and one comment of the flow only. CI (`bash .ci/run`, which runs `make
+ci`) is reported in the last commit of the release.
 
-R61 is the layout of release 1.1 (run R42) with two nets routed again. Its
-databases up to detailed routing and its routed netlist equal those of R50, which rebuilt R42's layout; the
-ECO stage now ends by routing again, ahead of the others, any net that
-detailed routing led over four times the half-perimeter of its pins and
-500 um beyond, and keeps that route only if every ECO check still passes
-(runs/r61_detour_eco.rst). On R42's layout those were net1713 and net27024,
-led about 1.6 mm round an area memory for connections of 205 and 213 um,
-which runs R52 to R60 found (runs/r52_overflow_cause.rst); on R61 no net is
-over that bound. The figures are R42's but for the clock-net transition
-(0.456 ns for 0.470 ns), power (123.11 mW for 123.12 mW) and a few
-picoseconds in the timing models. Release 1.1 (tag v1.1, run R42) is
-replaced for those two detours, and release 1.0 (tag v1.0, run R25) for its
+R68 is the layout of release 1.2 (run R61) with the clock trunk rule's
+width given back: from commit 22be724 the ECO stage re-encodes every trunk
+wire segment on met3 and met4 that the router wrote at the default width
+with the net's rule, lets the router's own rule check judge the result,
+takes back each widened segment near a violation round by round, and keeps
+the step only if no ECO check fails after it (runs/r68_trunk_width.rst).
+On R61's layout it widened 2,062 segments on 378 nets and took back 137,
+and the failing nets fell from 63 to 36. The figures are R61's but for the
+clk insertion (3.280 ns for 3.279 ns), setup (+0.283 ns for +0.285 ns),
+hold at ff_n40C_1v95 (+0.067 ns for +0.066 ns), power (123.12 mW for
+123.11 mW) and a few picoseconds in the timing models. Release 1.2 (tag
+v1.2, run R61) is replaced for its trunk wiring; release 1.1 (tag v1.1,
+run R42) for two detours, and release 1.0 (tag v1.0, run R25) for its
 clock tree, which missed the transition limit on 52 pins.
 
-Since release 1.1 the global route stage counts every gcell edge over
-capacity (run R43): the layout has 47, not the 30 given before. Runs R44 to
-R51 tried more spreading, a narrower repair and a lane along the area band,
-and runs R52 to R60 looked for the cause: the band between the area
-memories is full along its east half, the count at the end of the stage is
-what the router leaves once the routes fit the real tracks, and another
-placement seed on the same flow ends the stage at 1,313 edges. None of the
-router settings, band heights, write-bus routes or memory moves tried did
-better, so the global route of R42 stays, and its overflow stays open.
+Runs R62 to R67 placed the same flow with other seeds and two other
+placement modes (runs/r62_placement_draws.rst): the released layout's 47
+gcell edges over capacity are a favourable draw. Seeds 8 and 9 end the
+global route stage at 1,313 and 2,578 edges, at the central channel
+between the density memories, the band mouths and the area band;
+routability-driven placement (89, 1,153 and 2,735 for seeds 7 to 9) and
+placement without timing (4,601 and 1,718) do not narrow that spread. The
+overflow stays open, and a rebuilt layout with any other seed would not
+route as R68 does.
 
 ## Targets and results
 
-Every figure comes from run R61, the layout that commit 4e01cd6 builds. The
+Every figure comes from run R68, the layout that commit 22be724 builds. The
 RTL is frozen at commit e17fe24 (the specification, section RTL freeze), and
 the outline is frozen with it at 1,676 x 2,514 um, die_area_um2 = 4,213,464,
 which the locked limits hold as a goal. Timing is at ss_100C_1v60 with 5% OCV
 and 4% aging, hold also at ff_n40C_1v95. SRAM timing and power rest on
 typical-only views and are estimates.
 
-| Target | Specification | Measured in R61 |
+| Target | Specification | Measured in R68 |
 |---|---|---|
 | Sign-off | SIGNOFF PASS | make signoff: SIGNOFF PASS, 29 checks |
 | Frame interval, crank_valid held high | at most 80 cycles | 78 cycles |
 | Sub-step loop | at most 40 cycles | 38 cycles |
-| Setup, 80 MHz, both modes | no negative slack | +0.285 ns |
-| Hold at ff_n40C_1v95 | no negative slack | +0.066 ns |
+| Setup, 80 MHz, both modes | no negative slack | +0.283 ns |
+| Hold at ff_n40C_1v95 | no negative slack | +0.067 ns |
 | Outline | die_area_um2 at most 4,213,464 | 4,213,464 (goal passes) |
 | Cells | planned 83,276 (the specification, section Size) | 83,276; the size check's setting stays the first estimate's 76,000, and its bound of 114,000 passes |
 | Starting utilization | 45% of the free area | 45.0% derived, 49.3% placed |
-| Clock insertion delay | at most 3.5 ns | 3.279 ns (own check) |
+| Clock insertion delay | at most 3.5 ns | 3.280 ns (own check) |
 | Clock skew | at most 0.6 ns | 0.538 ns (own check) |
 | Clock-net transition | at most 0.5 ns | 0.456 ns worst of 19,576 clock pins (own check) |
-| Clock-pin slew at typical | at most 150 ps | 143.98 ps |
-| Clock trunk rule | zero nets off met3/met4 or below double width | 63 of 783 trunk nets with some wire off the rule (own check, **fails**) |
+| Clock-pin slew at typical | at most 150 ps | 143.97 ps |
+| Clock trunk rule | zero nets off met3/met4 or below double width | 36 of 783 trunk nets with some wire off the rule (own check, **fails**; 63 in R61) |
 | Slew, load, fanout | 0.8 ns data | pass |
-| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks; R61's global route is R42's, counted anew in R43 (**open**). No net is routed over four times its half-perimeter and 500 um beyond (scripts/route_detours.py) |
+| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks; R68's global route is R42's, counted anew in R43 (**open**); seeds 8 and 9 of the same flow end at 1,313 and 2,578 (R58, R62). No net is routed over four times its half-perimeter and 500 um beyond (scripts/route_detours.py) |
 | Router markers, antenna, DRC | none | none |
 | LVS, gate-level simulation, equivalence, rtl | pass | pass |
-| Power at the workload | | 123.11 mW, an estimate |
+| Power at the workload | | 123.12 mW, an estimate |
 | Static IR drop | at most 3% per rail | 0.047%, fed at every met5 pin; an estimate |
 | Scan | eight chains, chain 7 pclk, 0 to 6 within 10% | 1,818 or 1,819 flops on the clk chains, 99 on pclk; shift passes on the routed netlist (own check) |
 | Four-state outputs after reset | none unknown | none unknown on the routed netlist (own check) |
@@ -111,28 +113,36 @@ database, GDS, LEF abstract with the met5 supply pins, Liberty models at three
 corners with the grade's derates, netlist, SPEF, stand-alone SDC of each
 mode), the pin order of each edge, the aging-derated timing reports and the
 integration notes, CI through placement, and the clean `make signoff` of run
-R61, in which every sign-off check passes and the project's insertion, skew,
+R68, in which every sign-off check passes and the project's insertion, skew,
 transition, scan, four-state and floorplan checks pass.
 
 The clock tree now has several heads at the port, tighter loads for its
 roots and hubs, and hubs moved towards far sectors (runs R26 to R33); the
 ECO stage mends the clock-net transition on routed wires with faster drivers
 and two relay buffers on the longest root trunks (runs R34 to R39). The 52
-clock pins over the transition limit in R25 are none in R61. Insertion margin
-is 0.221 ns (R25: 0.306 ns, R10: 0.114 ns) and hold at ff_n40C_1v95
-+0.066 ns (R25: 11 ps, R10: 28 ps). Spreading cells at the first global
-route's overflow lowered the overflow from R25's; on the layouts of R42 and
-R61 it ends at 47 edges. The ECO stage routes again any net that detailed
-routing led far round for want of room (R61).
+clock pins over the transition limit in R25 are none in R68. Insertion margin
+is 0.220 ns (R25: 0.306 ns, R10: 0.114 ns) and hold at ff_n40C_1v95
++0.067 ns (R25: 11 ps, R10: 28 ps). Spreading cells at the first global
+route's overflow lowered the overflow from R25's; on the layouts of R42,
+R61 and R68 it ends at 47 edges. The ECO stage routes again any net that
+detailed routing led far round for want of room (R61), and gives the trunk
+rule's width back to tapered trunk wire where the router's rule check
+allows it (R68).
 
 ## Open
 
-- Clock trunk rule (signoff/pending): 63 of 783 trunk nets keep some wire
-  below the rule's width (up to 35.1 um a net) or off met3 and met4 (up to
-  10.5 um). The router writes such wire as taper near pins and at jogs and
+- Clock trunk rule (signoff/pending): 36 of 783 trunk nets keep some wire
+  below the rule's width (18 nets, up to 30.4 um a net) or off met3 and
+  met4 (17 nets, up to 10.5 um), one net both (R68). The narrow pieces are
+  those that the router's rule check does not let the ECO stage widen,
+  beside power-grid via pads and signal wires; the off-layer pieces are met1
+  and met2 wire between a pin and a via stack that the router lands beyond
+  the check's 1.5 um pin-access reach, which the ECO stage does not touch.
+  The router writes such wire as taper near pins and at jogs and
   does not keep a request not to taper (R12); attempts R11 to R18 took it
   from 38 of 1,149 nets to 14 of 528 (R25), and the 221 delay cells that the
-  balance adds after the transition repair raised it again. Because this
+  balance adds after the transition repair raised it to 63 (R39 to R61);
+  the ECO stage's trunk width step brought it to 36 (R68). Because this
   check fails, `make signoff` exits with status 2 after the sign-off
   command's SIGNOFF PASS.
 - Global-route overflow (signoff/pending): 47 gcell edges (48 tracks) over the adjusted
@@ -160,12 +170,22 @@ routing led far round for want of room (R61).
   1,313. A zero reserve on met3 and met4 (158), routes without timing
   (57), a band 85.5 or 99.3 um high (220, 602 and 990), the write bus of
   u_area_0 led in from the band's west end (603) and u_area_0 moved 100 um
-  east (970 and 401) all ended higher.
+  east (970 and 401) all ended higher. Runs R62 to R67
+  (runs/r62_placement_draws.rst) show that the 47 edges are a favourable
+  draw: seed 9 on the same flow ends at 2,578 edges with the whole central
+  channel between the density memories overflowing
+  (runs/images/r62_congestion.png), and routability-driven placement (89,
+  1,153 and 2,735 edges for seeds 7 to 9) or placement without timing
+  (4,601 and 1,718) does not narrow the spread. A settled fix must give the
+  central channel, the band mouths and the area band room for every draw.
+- Placement draw: the layout rests on placement seed 7. A change that moves
+  the placement (netlist, settings or tool version) can leave the global
+  route with over a thousand edges over capacity (R58, R62).
 - The ECO stage's clock balance settles on R42's layout in four rounds but
   raised the latest arrivals round after round on R48's (a probe's finding,
   runs R43 to R49): a changed placement may need a different balance.
 - The relays and the balance that follows them add about 0.2 ns to the
-  latest clock branches: insertion margin is 0.221 ns, where R25 had 0.306
+  latest clock branches: insertion margin is 0.220 ns, where R25 had 0.306
   ns.
 
 ## Using the repository
