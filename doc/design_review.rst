@@ -122,7 +122,9 @@ the model of the same commit in the CI run named in the README.
        1.6 mm round an area memory are routed again by the ECO stage from R61
        on; in R68 no net runs over four times its half-perimeter. Placement
        seeds 8 and 9 on the same flow end global routing at 1,313 and 2,578
-       edges (runs R58 and R62 to R67): 47 is a favourable draw.
+       edges (runs R58 and R62 to R67): 47 is a favourable draw. Capacity
+       changes R69 to R93 moved the overflow with the draw and reached zero
+       for no seed.
    * - DR-9
      - High
      - u_cam at the south-edge centre overlapped u_area_1 by 165 um in height.

@@ -242,8 +242,29 @@ A band 85.5 or 99.3 um high draws more logic into it and stays tightest at
 its east end; the write bus of u_area_0 led in from the band's west end
 fills the band's west half; u_area_0 moved 100 um east opens the band at
 both ends but crowds the channel mouth under it and the logic north of
-u_cam. None did better than run R42. The overflow stands as an open item;
-its maps lie in runs/images.
+u_cam. None did better than run R42.
+
+Runs R69 to R93 (runs/r69_capacity_trials.rst) then gave each of those
+places more room, judged on seeds 7, 8 and 9. The nets that a draw puts on
+both sides of the second row number 286 for seed 7 and 372 for seed 9, and
+in seed 9 they overflow the channel's vertical edges along its length;
+most nets over the crowded edges of band P and the area band have every
+pin in the band, whose wires can leave only along it. Moving u_bulk_odd and
+u_density_odd to the east edge for a 276 um channel clears the channel but
+sends band P's nets down the edge margins and crowds the band mouths;
+padding the cells of the bands empties them to 35 to 38% but leaves seed
+9's channel as it was; the met1 and met2 reserve given by region over the
+rows only lowered the rows' capacity, since the router's region adjustment
+can only take tracks away; corridors along band N and band P, with the
+wide channel about 225,000 um2 more of keep-outs in all (50.3% derived
+utilization against the starting 45%), or 82,000 um2 more than rows along
+the memories in the channel alone (47.4%), push the overflow into the open
+field north-east of u_area_0; spreading at the placement's own estimate
+before the clock tree leaves the global route as high as before. The best
+ends of the changes were 55 edges for seed 7 (47 without them), 271 for
+seed 8 and 61 for seed 9, each with a different change and none at zero,
+so the present floorplan and flow stay. The overflow stands as an open
+item; its maps lie in runs/images.
 
 Clock tree
 ==========

@@ -67,3 +67,28 @@ R65,2026-12-24,22be724 + placement mode + seed,global_route,,,-1.678,-5.732,0.10
 R66,2026-12-24,22be724 + placement mode + seed,global_route,,,-0.701,-8.787,0.075,4601,,"global placement without timing, seed 7: first route 1,537, end 4,601, logic spread into the area band's east end; not kept"
 R67,2026-12-24,22be724 + placement mode + seed,global_route,,,-0.747,-13.797,0.100,1718,,"global placement without timing, seed 8: first route 1,504, end 1,718; not kept"
 R68,2026-12-24,22be724,signoff,83276,1083963,0.283,0.0,0.067,47,0,"clean make signoff with the ECO stage's trunk width step: 2,062 trunk wire segments on 378 nets given the rule's width back, 137 left narrow; SIGNOFF PASS, 29 checks, record 17 of 17; own checks: insertion 3.280 ns, skew 0.538 ns, transition 0.456 ns pass, trunk wiring 36 of 783 fails (pending row; R61: 63); scan shift, four-state and floorplan pass; 48 min"
+R69,2026-12-24,322ebe4 + channel + seed,global_route,,,-0.141,-0.372,0.101,1772,,"wide channel: u_bulk_odd and u_density_odd flush with the core's east edge, channel 276 um, seed 7: first route 1,560, end 1,772; the overflow moves to the band mouths and both edge margins; not kept"
+R70,2026-12-24,322ebe4 + channel + seed,global_route,,,-1.788,-2.27,0.102,965,,"wide channel, seed 8: first route 765, end 965; not kept"
+R71,2026-12-24,322ebe4 + channel + seed,global_route,,,-1.355,-31.217,0.102,1777,,"wide channel, seed 9: first route 1,360, end 1,777 (R62: 2,578); the channel clears; not kept"
+R72,2026-12-24,322ebe4 + pocket padding + seed,global_route,,,0.402,0.0,0.100,55,,"two sites of padding for every cell in band N, band P and the area band before the detail place stage's global placement, seed 7: pockets at 35 to 38% of their rows, first route 329, end 55; not kept"
+R73,2026-12-24,322ebe4 + pocket padding + seed,global_route,,,0.292,0.0,0.100,366,,"padded pockets, seed 8: first route 438, end 366 (R58: 1,313); not kept"
+R74,2026-12-24,322ebe4 + pocket padding + seed,global_route,,,-0.421,-0.494,0.101,4154,,"padded pockets, seed 9: first route 2,928, end 4,154; the channel overflows as in R62; not kept"
+R75,2026-12-24,322ebe4 + channel + pocket padding + seed,global_route,,,-2.024,-12.592,0.100,577,,"wide channel and padded pockets, seed 7: first route 570, end 577; not kept"
+R76,2026-12-24,322ebe4 + channel + pocket padding + seed,global_route,,,0.317,0.0,0.101,271,,"wide channel and padded pockets, seed 8: first route 457, end 271; not kept"
+R77,2026-12-24,322ebe4 + channel + pocket padding + seed,global_route,,,-1.496,-24.896,0.103,1171,,"wide channel and padded pockets, seed 9: first route 507, end 1,171; band mouths and edge margins over; not kept"
+R78,2026-12-24,322ebe4 + row reserve + seed,global_route,,,-0.137,-0.137,0.100,1026,,"met1 and met2 reserve by region over the gcells that hold rows, keep-outs and margins at full capacity, seed 7: first route 1,526 (R61: 174), end 1,026; the region adjustment takes more than the layer adjustment; not kept"
+R79,2026-12-24,322ebe4 + row reserve + seed,global_route,,,0.133,0.0,0.101,2082,,"row reserve by region, seed 9: first route 2,512, end 2,082; not kept"
+R80,2026-12-24,322ebe4 + channel + corridors + seed,global_route,,,-0.636,-6.963,0.101,732,,"wide channel, band N 100 um with a 30 um corridor, band P 160 um with a 70 um corridor, seed 7: 50.3% derived utilization, placer target raised to 0.59, first route 428, end 732; not kept"
+R81,2026-12-24,322ebe4 + channel + corridors + seed,global_route,,,-0.692,-3.882,0.101,146,,"wide channel and corridors, seed 9: first route 302, end 146; not kept"
+R82,2026-12-24,322ebe4 + channel + pocket padding + corridors + seed,global_route,,,-0.712,-3.952,0.103,191,,"wide channel, padded pockets and corridors, seed 7: first route 382, end 191; not kept"
+R83,2026-12-24,322ebe4 + channel + pocket padding + corridors + seed,global_route,,,-1.571,-14.106,0.101,267,,"wide channel, padded pockets and corridors, seed 8: first route 505, end 267; not kept"
+R84,2026-12-24,322ebe4 + channel + pocket padding + corridors + seed,global_route,,,-0.133,-0.392,0.101,61,,"wide channel, padded pockets and corridors, seed 9: first route 118, end 61; floorplan check fails on 57.4% placed utilization and six east pins; not kept"
+R85,2026-12-24,322ebe4 + channel rows + seed,global_route,,,0.482,0.0,0.101,95,,"columns 276 um apart with a 150 um keep-out lane and rows along both memories, 45.3% derived utilization, seed 7: first route 308, end 95; not kept"
+R86,2026-12-24,322ebe4 + channel rows + seed,global_route,,,0.410,0.0,0.100,914,,"channel rows, seed 9: first route 849, end 914 (R62: 2,578); band P mouths, the area band and the field north-east of u_area_0 over; not kept"
+R87,2026-12-24,322ebe4 + channel rows + pocket padding + seed,global_route,,,0.214,0.0,0.101,869,,"channel rows and padded pockets, seed 9: first route 901, end 869; not kept"
+R88,2026-12-24,322ebe4 + spreading + seed,global_route,,,0.254,0.0,0.101,63,,"the spreading rounds run on the detail place stage's estimate before the tree, seed 7: estimate 98 to 46, first route 142, end 63; not kept"
+R89,2026-12-24,322ebe4 + spreading + seed,global_route,,,0.275,0.0,0.100,811,,"spreading before the tree, seed 8: first route 669, end 811; not kept"
+R90,2026-12-24,322ebe4 + spreading + seed,global_route,,,0.045,0.0,0.099,2692,,"spreading before the tree, seed 9: estimate 1,410 to 1,023, first route 2,268, end 2,692; not kept"
+R91,2026-12-24,322ebe4 + channel rows + corridors + seed,global_route,,,0.210,0.0,0.102,490,,"channel rows, band P corridor 60 um and a 20 um corridor along band N at the present band heights, 47.4% derived utilization, seed 7: channel and bands clear, the field north-east of u_area_0 and the area band over; first route 460, end 490; not kept"
+R92,2026-12-24,322ebe4 + channel rows + corridors + seed,global_route,,,-0.376,-0.376,0.102,715,,"channel rows and corridors, seed 8: first route 621, end 715; not kept"
+R93,2026-12-24,322ebe4 + channel rows + corridors + seed,global_route,,,0.432,0.0,0.100,601,,"channel rows and corridors, seed 9: first route 546, end 601; not kept"
