@@ -123,7 +123,7 @@ the model of the same commit in the CI run named in the README.
        on; in R68 no net runs over four times its half-perimeter. Placement
        seeds 8 and 9 on the same flow end global routing at 1,313 and 2,578
        edges (runs R58 and R62 to R67): 47 is a favourable draw. Capacity
-       changes R69 to R93 moved the overflow with the draw and reached zero
+       changes R69 to R96 moved the overflow with the draw and reached zero
        for no seed.
    * - DR-9
      - High

@@ -244,7 +244,7 @@ fills the band's west half; u_area_0 moved 100 um east opens the band at
 both ends but crowds the channel mouth under it and the logic north of
 u_cam. None did better than run R42.
 
-Runs R69 to R93 (runs/r69_capacity_trials.rst) then gave each of those
+Runs R69 to R96 (runs/r69_capacity_trials.rst) then gave each of those
 places more room, judged on seeds 7, 8 and 9. The nets that a draw puts on
 both sides of the second row number 286 for seed 7 and 372 for seed 9, and
 in seed 9 they overflow the channel's vertical edges along its length;
@@ -260,7 +260,9 @@ wide channel about 225,000 um2 more of keep-outs in all (50.3% derived
 utilization against the starting 45%), or 82,000 um2 more than rows along
 the memories in the channel alone (47.4%), push the overflow into the open
 field north-east of u_area_0; spreading at the placement's own estimate
-before the clock tree leaves the global route as high as before. The best
+before the clock tree leaves the global route as high as before, and a
+placement density of 0.52 for 0.55 helps seeds 8 and 9 but takes seed 7
+from 47 edges to 486. The best
 ends of the changes were 55 edges for seed 7 (47 without them), 271 for
 seed 8 and 61 for seed 9, each with a different change and none at zero,
 so the present floorplan and flow stay. The overflow stands as an open

@@ -430,9 +430,10 @@ SIGNOFF PASS.
   (the record of those runs), and runs R62 to R67 show that 47 edges is a
   favourable placement draw: seeds 8 and 9 of the same flow end at 1,313
   and 2,578 edges, at the central channel between the density memories,
-  the band mouths and the area band. Runs R69 to R93 gave those places
+  the band mouths and the area band. Runs R69 to R96 gave those places
   more room in turn (a wider channel, padded bands, corridors, rows in the
-  channel, spreading before the tree) and brought no draw to zero.
+  channel, spreading before the tree, a lower placement density) and
+  brought no draw to zero.
 - Parasitics of the views. The flow's extraction, from which the SPEF files
   and models are written, reads slower than the sign-off command's. The
   worst clk setup slack at ss_100C_1v60 is +0.085 ns with it and +0.283 ns

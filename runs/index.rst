@@ -44,12 +44,13 @@ R62-R67   Placement draws of the present flow, with routability-driven
           placement and without timing
 R68       The trunk rule's width given back by the ECO stage; make signoff
           on a clean clone, the layout of release 1.3
-R69-R93   Routing capacity for the channel, the bands and the pockets:
+R69-R96   Routing capacity for the channel, the bands and the pockets:
           wide channel, padded pockets, row reserve by region, corridors,
-          channel rows and spreading before the tree, on seeds 7 to 9
+          channel rows, spreading before the tree and a lower placement
+          density, on seeds 7 to 9
 ========= ==================================================================
 
 The hand-off timing reports of R68 are excerpted in timing_reports.rst, and
 the maps of the global route's overflow of R10, R25, R42, R51, R53, R55,
-R56, R58, R59, R62, R65, R69, R71, R73 to R77, R80, R84 to R86 and R91 lie
-in images/.
+R56, R58, R59, R62, R65, R69, R71, R73 to R77, R80, R84 to R86, R91 and
+R94 lie in images/.

@@ -1,5 +1,5 @@
 =======================================================================
-R69 to R93: routing capacity for the channel, the bands and the pockets
+R69 to R96: routing capacity for the channel, the bands and the pockets
 =======================================================================
 
 Runs R62 to R67 showed that the released layout's 47 gcell edges over the
@@ -60,6 +60,9 @@ Variants
   up to three sites a cell), and the spread placement saved.
 - JC: J with the band P corridor at 60 um and a 20 um corridor along band N,
   at the present band heights (47.4% derived utilization).
+- D: the present floorplan with a placement density of 0.52 for 0.55
+  (the placer's minimum feasible density is 0.505), so that no bin of the
+  open field packs as tightly.
 
 Results
 =======
@@ -282,6 +285,30 @@ after the first route, 47, 1,313 and 2,578 at the end.
      - 601
      - +0.432
      - +0.100
+   * - R94
+     - D
+     - 7
+     - 394
+     - 683
+     - 486
+     - +0.072
+     - +0.102
+   * - R95
+     - D
+     - 8
+     - 791
+     - 766
+     - 590
+     - +0.232
+     - +0.100
+   * - R96
+     - D
+     - 9
+     - 1,005
+     - 2,143
+     - 2,027
+     - -0.591
+     - +0.100
 
 What each showed
 ================
@@ -328,6 +355,10 @@ What each showed
   placer's minimum feasible density rises to 0.53 against the 0.55 target,
   and the open field north-east of u_area_0 and the area band take the
   overflow (490, 715 and 601 edges for seeds 7 to 9).
+- D (runs/images/r94_density.png): a lower placement density takes seed 8
+  from 1,313 to 590 and seed 9 from 2,578 to 2,027, but seed 7 from 47 to
+  486, with band N west of the channel's mouth and the west margin beside
+  u_bulk_even over.
 
 Conclusion
 ==========

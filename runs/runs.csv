@@ -92,3 +92,6 @@ R90,2026-12-24,322ebe4 + spreading + seed,global_route,,,0.045,0.0,0.099,2692,,"
 R91,2026-12-24,322ebe4 + channel rows + corridors + seed,global_route,,,0.210,0.0,0.102,490,,"channel rows, band P corridor 60 um and a 20 um corridor along band N at the present band heights, 47.4% derived utilization, seed 7: channel and bands clear, the field north-east of u_area_0 and the area band over; first route 460, end 490; not kept"
 R92,2026-12-24,322ebe4 + channel rows + corridors + seed,global_route,,,-0.376,-0.376,0.102,715,,"channel rows and corridors, seed 8: first route 621, end 715; not kept"
 R93,2026-12-24,322ebe4 + channel rows + corridors + seed,global_route,,,0.432,0.0,0.100,601,,"channel rows and corridors, seed 9: first route 546, end 601; not kept"
+R94,2026-12-24,322ebe4 + density + seed,global_route,,,0.072,0.0,0.102,486,,"placement density 0.52 for 0.55 (minimum feasible 0.505), seed 7: first route 394, end 486; band N west of the channel's mouth and the west margin beside u_bulk_even over; not kept"
+R95,2026-12-24,322ebe4 + density + seed,global_route,,,0.232,0.0,0.100,590,,"placement density 0.52, seed 8: first route 791, end 590 (R58: 1,313); not kept"
+R96,2026-12-24,322ebe4 + density + seed,global_route,,,-0.591,-1.015,0.100,2027,,"placement density 0.52, seed 9: first route 1,005, end 2,027 (R62: 2,578); not kept"

@@ -67,12 +67,12 @@ placement without timing (4,601 and 1,718) do not narrow that spread. The
 overflow stays open, and a rebuilt layout with any other seed would not
 route as R68 does.
 
-Runs R69 to R93 (runs/r69_capacity_trials.rst) tried, on seeds 7 to 9 at
+Runs R69 to R96 (runs/r69_capacity_trials.rst) tried, on seeds 7 to 9 at
 the end of the global route stage, a channel of 276 um between the memory
 columns, padding for the cells of band N, band P and the area band, the
 met1 and met2 reserve by region over the rows only, routing corridors along
-band N and band P, rows along the memories in the wide channel, and
-spreading before the clock tree. Each moved the overflow between the
+band N and band P, rows along the memories in the wide channel,
+spreading before the clock tree and a placement density of 0.52. Each moved the overflow between the
 channel, the band mouths, the edge margins, the area band and the open
 field north-east of u_area_0, and none brought any draw to zero (seed 7:
 47 on the present flow, 55 to 1,772 with the changes). The nearest, 61
@@ -105,7 +105,7 @@ typical-only views and are estimates.
 | Clock-pin slew at typical | at most 150 ps | 143.97 ps |
 | Clock trunk rule | zero nets off met3/met4 or below double width | 36 of 783 trunk nets with some wire off the rule (own check, **fails**; 63 in R61) |
 | Slew, load, fanout | 0.8 ns data | pass |
-| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks; R68's global route is R42's, counted anew in R43 (**open**); seeds 8 and 9 of the same flow end at 1,313 and 2,578 (R58, R62), and no capacity change of R69 to R93 reached zero for any seed. No net is routed over four times its half-perimeter and 500 um beyond (scripts/route_detours.py) |
+| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks; R68's global route is R42's, counted anew in R43 (**open**); seeds 8 and 9 of the same flow end at 1,313 and 2,578 (R58, R62), and no capacity change of R69 to R96 reached zero for any seed. No net is routed over four times its half-perimeter and 500 um beyond (scripts/route_detours.py) |
 | Router markers, antenna, DRC | none | none |
 | LVS, gate-level simulation, equivalence, rtl | pass | pass |
 | Power at the workload | | 123.12 mW, an estimate |
@@ -190,7 +190,7 @@ allows it (R68).
   channel between the density memories overflowing
   (runs/images/r62_congestion.png), and routability-driven placement (89,
   1,153 and 2,735 edges for seeds 7 to 9) or placement without timing
-  (4,601 and 1,718) does not narrow the spread. Runs R69 to R93
+  (4,601 and 1,718) does not narrow the spread. Runs R69 to R96
   (runs/r69_capacity_trials.rst) gave the channel, the bands and the pockets
   more room in turn: a 276 um channel (1,772, 965 and 1,777 edges for seeds
   7 to 9), padded pockets (55, 366 and 4,154), both (577, 271 and 1,171),
@@ -199,7 +199,8 @@ allows it (R68).
   (732 and 146 for seeds 7 and 9; with padded pockets too 191, 267 and 61,
   at 50.3% derived and 57.4% placed utilization), rows along
   the memories in the wide channel (95 and 914; with corridors 490, 715 and
-  601) and spreading before the tree (63, 811 and 2,692). The overflow moves
+  601), spreading before the tree (63, 811 and 2,692) and a placement
+  density of 0.52 (486, 590 and 2,027). The overflow moves
   between the channel, the band mouths, the edge margins, the area band and
   the field north-east of u_area_0 with the draw, and the frozen outline at
   the starting 45% leaves no variant tried the room to clear them all.
