@@ -39,7 +39,7 @@ timing reports and layout picture were built by `make views`, `make
 timing-reports` and `make picture` in the same build (the document
 Hydraulic model engine: integration notes). Later commits change documents
 and one comment of the flow only. CI (`bash .ci/run`, which runs `make
-ci`) passed on a clean clone of commit e6c6d45 with an empty HOME (10
+ci`) passed on a clean clone of commit 9ba763e with an empty HOME (10
 passed, 0 failed, 7 min).
 
 R68 is the layout of release 1.2 (run R61) with the clock trunk rule's
