@@ -40,7 +40,7 @@ timing-reports` and `make picture` in the same build (the document
 Hydraulic model engine: integration notes). Later commits change documents
 and one comment of the flow only. CI (`bash .ci/run`, which runs `make
 ci`) passed on a clean clone of commit 9ba763e with an empty HOME (10
-passed, 0 failed, 7 min).
+passed, 0 failed, 6 min).
 
 R68 is the layout of release 1.2 (run R61) with the clock trunk rule's
 width given back: from commit 22be724 the ECO stage re-encodes every trunk
