@@ -13,3 +13,17 @@ proc keep_trunk_layers {net_names layers} {
     if {[llength $net_names] == 0} { return }
     set_net_routing -layers [lindex $layers 0]-[lindex $layers end] $net_names
 }
+
+# open_layout_trial, keep_layout_trial, drop_layout_trial: a trial of edits
+# that can be taken back with its placement and wiring (laypnr's begin_trial
+# and end_trial). Taking a trial back leaves the router without the history
+# of its earlier rounds, so a stage drops a trial only as its last edit.
+proc open_layout_trial {} {
+    begin_trial
+}
+proc keep_layout_trial {} {
+    end_trial -keep
+}
+proc drop_layout_trial {} {
+    end_trial -undo
+}
