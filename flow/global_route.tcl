@@ -52,6 +52,22 @@ repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+note_value "gcell edges over capacity, after antenna repair" [lindex [overflow_count $congestion] 0]
+
+#------------------------------------------------------------------------------
+# Last spreading rounds, ending at the best one
+#------------------------------------------------------------------------------
+lassign [spread_to_best $congestion $last_spread_rounds $last_spread_padding \
+    $last_spread_padding_limit $last_spread_displacement] first_edges best_edges best_round rounds_run
+note_value "last spreading rounds run" $rounds_run
+note_value "last spreading round kept" $best_round
+# An incremental route with nothing changed reads the kept routes again, and
+# writes their congestion report; it must give the kept round's count.
+global_route -start_incremental
+global_route -end_incremental
+if {[lindex [overflow_count $congestion] 0] != $best_edges} {
+    error "global route: the kept routes read [lindex [overflow_count $congestion] 0] edges over capacity, the kept round $best_edges"
+}
 
 check_placement -verbose
 set antenna_nets [check_antennas -report_file $report_dir/global_route_antennas.txt]

@@ -308,3 +308,77 @@ proc spread_at_overflow {report rounds} {
     }
 }
 set ::spread_padded [dict create]
+
+# The last spreading rounds, after repair and antenna diodes. The router
+# leaves edges over capacity after every incremental route, and the rounds
+# lower the count only on average, from round to round it moves up and down.
+# Each round pads the cells in and beside every edge over capacity by one
+# more site and routes the moved cells' nets again; a round that gives fewer
+# edges (or as many with fewer tracks) is kept, and the rounds after the
+# last kept one are taken back at the end. Nothing is routed after that,
+# since a route after a trial taken back loses the router's history.
+# Returns {first_edges best_edges best_round rounds_run}.
+proc spread_to_best {report rounds padding padding_limit displacement} {
+    lassign [overflow_count $report] best_edges best_tracks
+    set first_edges $best_edges
+    file copy -force $report $report.best
+    set padded [dict create]
+    set best_padded $padded
+    set best_round 0
+    set round 0
+    open_layout_trial
+    while {$best_edges > 0 && $round < $rounds} {
+        set by_sites [dict create]
+        foreach inst [cells_near [overflow_boxes $report] $::spread_reach] {
+            set name  [$inst getName]
+            set sites [expr {[dict exists $padded $name] ? [dict get $padded $name] + 1 : 1}]
+            if {$sites > $padding} continue
+            dict set padded $name $sites
+            dict lappend by_sites $sites $inst
+        }
+        if {![dict size $by_sites]} {
+            if {$padding >= $padding_limit} break
+            incr padding
+            note [format "  last spreading: padding up to %d sites from round %d" $padding [expr {$round + 1}]]
+            continue
+        }
+        incr round
+        global_route -start_incremental
+        dict for {sites insts} $by_sites {
+            set_placement_padding -instances $insts -left $sites -right $sites
+        }
+        detailed_placement -max_displacement $displacement
+        global_route -end_incremental
+        lassign [overflow_count $report] edges tracks
+        set kept [expr {$edges < $best_edges || ($edges == $best_edges && $tracks < $best_tracks)}]
+        note [format "  last spreading round %2d: %5d cells padded, %4d edges over capacity, %4d tracks%s" \
+            $round [llength [concat {*}[dict values $by_sites]]] $edges $tracks [expr {$kept ? ", kept" : ""}]]
+        if {$kept} {
+            keep_layout_trial
+            open_layout_trial
+            set best_edges $edges
+            set best_tracks $tracks
+            set best_round $round
+            set best_padded $padded
+            file copy -force $report $report.best
+        }
+    }
+    # Back to the best round: the open trial holds only the rounds after it.
+    # It takes back cells and wires but not the padding, which is set again
+    # as it stood at that round, so that the placement check reads the same.
+    drop_layout_trial
+    dict for {name sites} $padded {
+        if {[dict exists $best_padded $name]} {
+            set sites [dict get $best_padded $name]
+        } elseif {[dict exists $::spread_padded $name]} {
+            set sites [dict get $::spread_padded $name]
+        } else {
+            set sites 0
+        }
+        set inst [[ord::get_db_block] findInst $name]
+        set_placement_padding -instances [list $inst] -left $sites -right $sites
+    }
+    file copy -force $report.best $report
+    file delete $report.best
+    return [list $first_edges $best_edges $best_round $round]
+}
