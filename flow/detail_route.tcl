@@ -21,7 +21,35 @@ detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_s
     -droute_time_limit $route_time_limit -output_drc $report_dir/detail_route_drc.rpt -verbose 1
 
 # Antennas that the routes left: diodes and a new route of the touched nets,
-# as long as the count falls
+# as long as the count falls. The router and the antenna repair place their
+# diodes without the one-site padding of the padded cells, which the ECO
+# stage's placement check reads (run R115: a diode in the gap between two
+# and2_0 cells): legalisation with that padding then moves such a diode away,
+# and the nets of a moved cell are routed again.
+proc legalise_after_diodes {} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+    global_route -start_incremental
+    set_placement_padding -masters $::padded_cells -left 1 -right 1
+    detailed_placement
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    assign_trunk_rule [clock_networks]
+    global_route -end_incremental
+    return [dict size $touched]
+}
 set antenna_nets [check_antennas]
 for {set round 1} {$antenna_nets > 0 && $round <= $antenna_rounds} {incr round} {
     note_value "nets with antenna violations, round $round" $antenna_nets
@@ -29,6 +57,12 @@ for {set round 1} {$antenna_nets > 0 && $round <= $antenna_rounds} {incr round} 
     detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
         -droute_time_limit $route_time_limit -output_drc $report_dir/detail_route_drc.rpt -verbose 1
     set antenna_nets [check_antennas]
+}
+set touched_nets [legalise_after_diodes]
+note_value "nets routed again after the diodes' legalisation" $touched_nets
+if {$touched_nets > 0} {
+    detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+        -droute_time_limit $route_time_limit -output_drc $report_dir/detail_route_drc.rpt -verbose 1
 }
 
 #------------------------------------------------------------------------------
