@@ -285,10 +285,16 @@ proc widen_trunk_wires {nets layers report {rounds 12}} {
         # named net's where none is near
         set changed {}
         set back [dict create]
+        # The check's report escapes the brackets of a name (g_pipe\[0\]...),
+        # the database's names may not: both are compared without escapes
+        set key_of [dict create]
+        foreach key [dict keys $widened] { dict set key_of [string map {\\ {}} $key] $key }
         foreach violation $violations {
             lassign $violation layer x0 y0 x1 y1 names
-            foreach name $names {
-                if {![dict exists $widened $name]} continue
+            foreach reported $names {
+                set plain [string map {\\ {}} $reported]
+                if {![dict exists $key_of $plain]} continue
+                set name [dict get $key_of $plain]
                 set near {}
                 foreach segment [dict get $segments $name] {
                     lassign $segment index sx0 sy0 sx1 sy1 slayer
