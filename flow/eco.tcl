@@ -213,7 +213,7 @@ proc reroute_detours {} {
     note_value "nets led round for want of room" [llength $detours]
     if {![llength $detours]} return
     set names [lmap net $detours { $net getName }]
-    begin_trial
+    open_layout_trial
     remove_fillers
     foreach fill [$block getFills] { odb::dbFill_destroy $fill }
     global_route -start_incremental
@@ -242,12 +242,12 @@ proc reroute_detours {} {
     set left [detoured_nets]
     set failed [tcl::mathop::+ {*}[dict values [failing_checks]]]
     if {$failed == 0 && [llength $left] < [llength $detours]} {
-        end_trial -keep
+        keep_layout_trial
         note_value "nets led round after routing them again" [llength $left]
         note_timing "after the detours, extracted"
         return
     }
-    end_trial -undo
+    drop_layout_trial
     note [format "detours routed again and taken back: %d left, %d failing checks" [llength $left] $failed]
     foreach corner [list $::slow_corner $::fast_corner] {
         extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
@@ -268,7 +268,7 @@ source flow/trunk_width.tcl
 
 proc widen_trunks {} {
     set block [ord::get_db_block]
-    begin_trial
+    open_layout_trial
     foreach fill [$block getFills] { odb::dbFill_destroy $fill }
     set trunk [dict get [clock_networks] trunk]
     lassign [widen_trunk_wires $trunk $::clock_trunk_layers $::report_dir/eco_trunk_width.rpt] widened nets left
@@ -282,14 +282,14 @@ proc widen_trunks {} {
     }
     set failed [tcl::mathop::+ {*}[dict values [failing_checks]]]
     if {$failed == 0} {
-        end_trial -keep
+        keep_layout_trial
         note_value "trunk wire segments given the rule's width" $widened
         note_value "  on trunk nets" $nets
         note_value "  segments left at the default width" $left
         note_timing "after the trunk width, extracted"
         return
     }
-    end_trial -undo
+    drop_layout_trial
     note "trunk width taken back: $failed failing checks"
     foreach corner [list $::slow_corner $::fast_corner] {
         extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
