@@ -60,12 +60,14 @@ set spread_displacement   30
 # edge over capacity, crowded or not, pads the cells round it by one more
 # site, first up to last_spread_padding sites on each side, then one site
 # more each time no cell is left to pad, up to last_spread_padding_limit;
-# legalisation moves a cell at most last_spread_displacement (um). The stage
-# keeps the round with the fewest edges over capacity.
+# legalisation moves a cell at most last_spread_displacement (um). Cells on
+# paths with less than last_spread_slack (ns) of setup slack stay in place.
+# The stage keeps the round with the fewest edges over capacity.
 set last_spread_rounds          40
 set last_spread_padding         2
 set last_spread_padding_limit   5
 set last_spread_displacement    10
+set last_spread_slack           1.0
 set route_time_limit      3000
 set antenna_diode         sky130_fd_sc_hd__diode_2
 set antenna_margin        30

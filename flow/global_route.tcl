@@ -58,7 +58,9 @@ note_value "gcell edges over capacity, after antenna repair" [lindex [overflow_c
 # Last spreading rounds, ending at the best one
 #------------------------------------------------------------------------------
 lassign [spread_to_best $congestion $last_spread_rounds $last_spread_padding \
-    $last_spread_padding_limit $last_spread_displacement] first_edges best_edges best_round rounds_run
+    $last_spread_padding_limit $last_spread_displacement $last_spread_slack] \
+    first_edges best_edges best_round rounds_run locked_cells
+note_value "cells kept in place by the last spreading" $locked_cells
 note_value "last spreading rounds run" $rounds_run
 note_value "last spreading round kept" $best_round
 # An incremental route with nothing changed reads the kept routes again, and

@@ -317,8 +317,24 @@ set ::spread_padded [dict create]
 # edges (or as many with fewer tracks) is kept, and the rounds after the
 # last kept one are taken back at the end. Nothing is routed after that,
 # since a route after a trial taken back loses the router's history.
-# Returns {first_edges best_edges best_round rounds_run}.
-proc spread_to_best {report rounds padding padding_limit displacement} {
+# The cells on the worst path to every endpoint with less than min_slack
+# (ns) of setup slack at the slow corner stay where they are: the rounds
+# come after repair, and moving such cells cost up to 4 ns of setup on the
+# global route wires (runs R107 and R113).
+# Returns {first_edges best_edges best_round rounds_run locked_cells}.
+proc spread_to_best {report rounds padding padding_limit displacement min_slack} {
+    set block [ord::get_db_block]
+    estimate_parasitics -global_routing
+    set locked {}
+    foreach end [find_timing_paths -path_delay max -scene $::slow_corner -slack_max $min_slack \
+                     -group_path_count 1000000 -endpoint_path_count 1] {
+        foreach pin [[$end path] pins] {
+            set inst [$block findInst [file dirname [get_full_name $pin]]]
+            if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     lassign [overflow_count $report] best_edges best_tracks
     set first_edges $best_edges
     file copy -force $report $report.best
@@ -380,5 +396,6 @@ proc spread_to_best {report rounds padding padding_limit displacement} {
     }
     file copy -force $report.best $report
     file delete $report.best
-    return [list $first_edges $best_edges $best_round $round]
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    return [list $first_edges $best_edges $best_round $round [llength $locked]]
 }
