@@ -95,3 +95,27 @@ R93,2026-12-24,322ebe4 + channel rows + corridors + seed,global_route,,,0.432,0.
 R94,2026-12-24,322ebe4 + density + seed,global_route,,,0.072,0.0,0.102,486,,"placement density 0.52 for 0.55 (minimum feasible 0.505), seed 7: first route 394, end 486; band N west of the channel's mouth and the west margin beside u_bulk_even over; not kept"
 R95,2026-12-24,322ebe4 + density + seed,global_route,,,0.232,0.0,0.100,590,,"placement density 0.52, seed 8: first route 791, end 590 (R58: 1,313); not kept"
 R96,2026-12-24,322ebe4 + density + seed,global_route,,,-0.591,-1.015,0.100,2027,,"placement density 0.52, seed 9: first route 1,005, end 2,027 (R62: 2,578); not kept"
+R97,2026-12-24,2576fa3 + met4 pitch 54.28,global_route,,,0.351,0.0,0.101,180,,"met4 straps at twice the pitch (54.28 um), seed 7: first route 209, after repair 232, end 180; met2 to met4 resources 7 to 11% up; not kept"
+R98,2026-12-24,2576fa3 + met4 pitch 54.28 + seed,global_route,,,0.192,0.0,0.101,1072,,"met4 straps at twice the pitch, seed 8: first route 1,101, end 1,072 (R58: 1,313); not kept"
+R99,2026-12-24,2576fa3 + met4 pitch 54.28 + seed,global_route,,,0.359,0.0,0.101,649,,"met4 straps at twice the pitch, seed 9: first route 437, end 649 (R62: 2,578); not kept"
+R100,2026-12-24,2576fa3 + last rounds,global_route,,,0.490,0.0,0.099,18,,"R68's tree, 12 last spreading rounds at every edge over capacity, up to 2 sites: 47 to 18"
+R101,2026-12-24,2576fa3 + last rounds,global_route,,,-0.957,,0.099,100,,"R68's tree, 30 last rounds up to 3 sites: best 35, end 100; the padding adds up and the count runs away"
+R102,2026-12-24,2576fa3 + last rounds + seed,global_route,,,,,,,,"seed 9 tree, last rounds up to 3 sites: 2,578 to 1,820 after two rounds of about 3,590 cells; stopped by hand"
+R103,2026-12-24,2576fa3 + met4 pitch + last rounds + seed,global_route,,,-0.945,,0.101,262,,"R99's tree, 30 last rounds up to 3 sites: 649 to 262"
+R104,2026-12-24,2576fa3 + last rounds kept at best,global_route,,,0.490,0.0,0.099,18,,"R68's tree, last rounds up to 2 sites, best round kept: 18 (round 11)"
+R105,2026-12-24,2576fa3 + last rounds kept at best,global_route,,,0.494,0.0,0.099,26,,"R68's tree, up to 1 site: 26 (round 6)"
+R106,2026-12-24,2576fa3 + met4 pitch + last rounds kept at best,global_route,,,0.307,0.0,0.099,59,,"R97's tree, up to 2 sites: 180 to 59 (round 23)"
+R107,2026-12-24,2576fa3 + last rounds kept at best,global_route,,,-0.302,-0.302,0.099,10,,"R68's tree, 40 rounds, padding 2 raised to 5 sites: 10 at round 24 (190 at round 40); setup lost in the area band"
+R108,2026-12-24,2576fa3 + met4 pitch + last rounds kept at best,global_route,,,-0.382,,0.100,48,,"R97's tree, as R107: 48 (round 30)"
+R109,2026-12-24,2576fa3 + spreading before the tree + last rounds,global_route,,,0.188,0.0,0.101,10,,"R88's tree, as R107: 63 to 10 (round 30)"
+R110,2026-12-24,2576fa3 + last rounds + press,global_route,,,,,,10,,"after R107's best round, region adjustment 0.5 or 0.9 over the edges left and one-site moves: 817 to 925 edges counted with the press; nothing kept"
+R111,2026-12-24,2576fa3 + last rounds + moves,global_route,,,,,,10,,"after R107's best round, moves of 1 to 4 sites as trials taken back: 721 to 911 edges after each; nothing kept"
+R112,2026-12-24,09e0d6a,global_route,,,-0.302,-0.302,0.099,10,,"the last rounds as committed, on R68's tree: 47 to 10 (round 24)"
+R113,2026-12-24,09e0d6a + seed,global_route,,,-4.342,-36.190,0.101,640,,"seed 8 from the floorplan: 1,313 to 640 (round 30), setup lost"
+R114,2026-12-24,09e0d6a + seed,global_route,,,,,,,,"seed 9 tree: kept round 1,202, routes read again 1,225; the stage's check stopped it"
+R115,2026-12-24,09e0d6a to d3fe386,eco,,,-0.401,-0.526,0.005,10,,"make signoff, then again in the same build folder: ECO placement check on a diode, trunk width name match, then setup -0.401 ns, 3 limits and 6 detours after the ECO; sign-off stopped"
+R116,2026-12-24,ac0ce9e,global_route,,,0.493,0.0,0.099,17,,"last rounds with 6,789 cells of paths within 1.0 ns kept in place, on R68's tree: 47 to 17 (round 15)"
+R117,2026-12-24,ac0ce9e + seed,global_route,,,-3.608,-34.973,0.100,534,,"seed 8 from the floorplan: 1,313 to 534 (round 40), setup lost"
+R118,2026-12-24,ac0ce9e + seed,global_route,,,,,,,,"seed 9 tree: kept round 1,210, routes read again 1,249; the stage's check stopped it"
+R119,2026-12-24,ac0ce9e,signoff,83276,1084280,0.269,0.0,0.060,17,0,"clean make signoff with the last spreading rounds (best round 15 kept, 6,789 cells of paths within 1.0 ns in place): global route 47 to 17 edges (17 tracks); 28 sign-off checks pass, the record fails on excepted endpoints (15,660 against R68's 15,658); own checks: insertion 3.273 ns, skew 0.534 ns, transition 0.477 ns pass, trunk wiring 48 of 795 fails (pending row); scan shift, four-state and floorplan pass; 48 min"
+R120,2026-12-24,ac0ce9e,record,83276,1084280,0.269,0.0,0.060,17,0,"signoff run --record on R119's layout and build: SIGNOFF PASS, 28 checks, record not compared; 15 figures written to runs/signoff.csv; 42 min"
