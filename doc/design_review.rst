@@ -124,7 +124,9 @@ the model of the same commit in the CI run named in the README.
        seeds 8 and 9 on the same flow end global routing at 1,313 and 2,578
        edges (runs R58 and R62 to R67): 47 is a favourable draw. Capacity
        changes R69 to R96 moved the overflow with the draw and reached zero
-       for no seed.
+       for no seed. The present flow (R119, not a release) ends global
+       routing with 17 edges after last spreading rounds that keep their
+       best round (runs R97 to R119); the overflow stays open.
    * - DR-9
      - High
      - u_cam at the south-edge centre overlapped u_area_1 by 165 um in height.

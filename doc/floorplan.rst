@@ -268,6 +268,29 @@ seed 8 and 61 for seed 9, each with a different change and none at zero,
 so the present floorplan and flow stay. The overflow stands as an open
 item; its maps lie in runs/images.
 
+Runs R97 to R119 (runs/r97_final_spreading.rst) worked on the count at the
+end of the global route stage. From commit ac0ce9e the stage ends with up
+to 40 more spreading rounds after antenna repair, at every edge over
+capacity, crowded or not: each pads the cells within 7 um of such an edge
+by one more site (up to two, raised one site at a time to five once no
+cell is left to pad), legalises with moves of at most 10 um and routes the
+moved cells' nets again. The count moves up and down from round to round,
+so the stage keeps the round with the fewest edges and takes the later
+rounds back, and an incremental route with nothing changed must then read
+the kept count or the stage stops. Cells on the worst path to an endpoint
+with less than 1.0 ns of setup slack stay in place, since without that
+rule the rounds cost 0.8 ns of setup on seed 7 and the ECO stage then
+missed setup (R115). On the present floorplan and seed the stage ends at
+17 edges (17 tracks) in place of 47, at the east end of the area band as
+before (runs/images/r119_congestion.png); the clean ``make signoff`` of
+run R119 routes it with no router violation and passes every sign-off check
+but the record. On seeds 8 and 9 the rounds lower the count by about half
+but cost setup or end in a take-back that the check rejects. The power
+grid's met4 straps at twice their pitch (the static drop is 0.047% of the
+3% limit) give the router 7 to 11% more resources on met2 to met4, but the
+released seed then places and routes worse (180 edges, R97), so the grid
+stays as it is.
+
 Clock tree
 ==========
 
