@@ -254,9 +254,23 @@ congestion-map`` ran in the same build with VIEW_RUN=R119; the map of the
 global route is runs/images/r119_congestion.png (R42's, the global route
 of R68, is runs/images/r42_congestion.png).
 
-Not run on R119's layout: a clean ``make signoff`` with the record of R120
-(by R42's precedent it passes the record, but that is not shown), and
-``signoff run --release``. Release 1.3 (R68) stays the release.
+R121: make signoff with the record
+===================================
+
+Commit 92ef2c5, with R120's record, was cloned into an empty folder and
+``make signoff THREADS=4`` ran in 58 minutes with an empty HOME. The
+global route stage ends at 17 edges (round 15 kept), as in R119, and:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS hydraulic_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The project's checks read as in R119 (insertion 3.273 ns, skew 0.534 ns,
+transition 0.477 ns, scan shift, four-state and 28 floorplan and scan
+targets pass; trunk wiring 48 of 795 fails), and make exits 2.
+
+Not run on this layout: ``signoff run --release``. Release 1.3 (R68) stays the release.
 
 Findings
 ========

@@ -119,3 +119,4 @@ R117,2026-12-24,ac0ce9e + seed,global_route,,,-3.608,-34.973,0.100,534,,"seed 8 
 R118,2026-12-24,ac0ce9e + seed,global_route,,,,,,,,"seed 9 tree: kept round 1,210, routes read again 1,249; the stage's check stopped it"
 R119,2026-12-24,ac0ce9e,signoff,83276,1084280,0.269,0.0,0.060,17,0,"clean make signoff with the last spreading rounds (best round 15 kept, 6,789 cells of paths within 1.0 ns in place): global route 47 to 17 edges (17 tracks); 28 sign-off checks pass, the record fails on excepted endpoints (15,660 against R68's 15,658); own checks: insertion 3.273 ns, skew 0.534 ns, transition 0.477 ns pass, trunk wiring 48 of 795 fails (pending row); scan shift, four-state and floorplan pass; 48 min"
 R120,2026-12-24,ac0ce9e,record,83276,1084280,0.269,0.0,0.060,17,0,"signoff run --record on R119's layout and build: SIGNOFF PASS, 28 checks, record not compared; 15 figures written to runs/signoff.csv; 42 min"
+R121,2026-12-24,92ef2c5,signoff,83276,1084280,0.269,0.0,0.060,17,0,"clean make signoff with R120's record: SIGNOFF PASS, 29 checks, record 17 of 17; own checks as R119: insertion 3.273 ns, skew 0.534 ns, transition 0.477 ns pass, trunk wiring 48 of 795 fails (pending row); scan shift, four-state and floorplan pass; 58 min"

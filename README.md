@@ -37,10 +37,12 @@ ends SIGNOFF PASS with 29 checks (the record 17 of 17, 39 min); it does not
 run the project's own checks. The hand-off views,
 timing reports and layout picture were built by `make views`, `make
 timing-reports` and `make picture` in the same build (the document
-Hydraulic model engine: integration notes). Later commits change documents
-and one comment of the flow only. CI (`bash .ci/run`, which runs `make
-ci`) passed on a clean clone of commit 9ba763e with an empty HOME (10
-passed, 0 failed, 6 min).
+Hydraulic model engine: integration notes). From commit 09e0d6a the flow
+changes (see The present flow below), so the present commits build run
+R119's layout, not R68's; release 1.3 is rebuilt from its tag. CI (`bash .ci/run`, which runs
+`make ci`) passed on a clean clone of commit ac0ce9e with an empty HOME
+(10 passed, 0 failed, 8 min); later commits change documents, the tools
+README and the sign-off record only.
 
 R68 is the layout of release 1.2 (run R61) with the clock trunk rule's
 width given back: from commit 22be724 the ECO stage re-encodes every trunk
@@ -80,9 +82,44 @@ edges for seed 9 (R84), takes about 225,000 um2 more keep-outs and places
 at 57.4% utilization, against the specification's starting 45% and the
 floorplan check's 55% bound. The released layout is unchanged.
 
+## The present flow: run R119
+
+From commit ac0ce9e the global route stage ends with up to 40 more
+spreading rounds after antenna repair, at every gcell edge over capacity,
+keeps the round with the fewest edges and takes the later ones back, and
+leaves in place the cells of paths within 1.0 ns of setup slack
+(runs/r97_final_spreading.rst). On the present floorplan and seed the
+stage ends at 17 gcell edges (17 tracks) over the adjusted capacity in
+place of R68's 47, still at the east end of the area band
+(runs/images/r119_congestion.png). Three faults that the new layout brought
+out were mended on the way (R115): the detail route stage legalises the
+router's diodes with the padding of the padded cells, the ECO stage's trunk
+width step matches net names with escaped brackets, and the ECO stage's
+trials go through the layout hooks.
+
+`make signoff` on a clean clone of commit ac0ce9e with an empty build
+folder and an empty HOME (run R119, 48 min) passes 28 sign-off checks and
+fails the record alone, which held R68's figures (15,660 excepted endpoints
+against 15,658); setup +0.269 ns, hold +0.060 ns at ff_n40C_1v95, power
+123.27 mW (an estimate), no router violation, no DRC fault, LVS clean. Of
+the project's checks, clk insertion 3.273 ns, skew 0.534 ns, clock-net
+transition 0.477 ns, scan shift, four-state outputs and the 28 floorplan
+and scan targets pass; the trunk wiring check fails on 48 of 795 trunk nets
+(36 of 783 in R68). `signoff run --record` on the same layout (run R120)
+ended SIGNOFF PASS with 28 checks and wrote R119's figures to
+runs/signoff.csv. A clean `make signoff` of commit 92ef2c5, which holds that record (run
+R121, 58 min), ends SIGNOFF PASS with 29 checks (the record 17 of 17) on
+the same layout (global route 17 edges, the same figures); the project's
+checks read as in R119, so the trunk wiring check alone fails and make
+exits 2. Not run on this layout: `signoff run
+--release` and the hand-off views for chip integration, which stay those of
+release 1.3. Sparser met4 straps (R97 to R99) were tried and not kept.
+
 ## Targets and results
 
-Every figure comes from run R68, the layout that commit 22be724 builds. The
+Every figure comes from run R68, the layout of release 1.3, which commit
+22be724 builds; the present flow's run R119 differs as the section above
+says. The
 RTL is frozen at commit e17fe24 (the specification, section RTL freeze), and
 the outline is frozen with it at 1,676 x 2,514 um, die_area_um2 = 4,213,464,
 which the locked limits hold as a goal. Timing is at ss_100C_1v60 with 5% OCV
@@ -105,7 +142,7 @@ typical-only views and are estimates.
 | Clock-pin slew at typical | at most 150 ps | 143.97 ps |
 | Clock trunk rule | zero nets off met3/met4 or below double width | 36 of 783 trunk nets with some wire off the rule (own check, **fails**; 63 in R61) |
 | Slew, load, fanout | 0.8 ns data | pass |
-| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks; R68's global route is R42's, counted anew in R43 (**open**); seeds 8 and 9 of the same flow end at 1,313 and 2,578 (R58, R62), and no capacity change of R69 to R96 reached zero for any seed. No net is routed over four times its half-perimeter and 500 um beyond (scripts/route_detours.py) |
+| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks; R68's global route is R42's, counted anew in R43 (**open**); the present flow's R119 ends at 17 edges (17 tracks) with last spreading rounds; seeds 8 and 9 of the same flow end at 1,313 and 2,578 (R58, R62), and no capacity change of R69 to R96 reached zero for any seed. No net is routed over four times its half-perimeter and 500 um beyond (scripts/route_detours.py) |
 | Router markers, antenna, DRC | none | none |
 | LVS, gate-level simulation, equivalence, rtl | pass | pass |
 | Power at the workload | | 123.12 mW, an estimate |
@@ -145,7 +182,9 @@ allows it (R68).
 
 ## Open
 
-- Clock trunk rule (signoff/pending): 36 of 783 trunk nets keep some wire
+- Clock trunk rule (signoff/pending): 48 of 795 trunk nets on the present
+  flow's layout (R119: 26 off met3 and met4, 20 narrow, 2 both). On
+  release 1.3, 36 of 783 trunk nets keep some wire
   below the rule's width (18 nets, up to 30.4 um a net) or off met3 and
   met4 (17 nets, up to 10.5 um), one net both (R68). The narrow pieces are
   those that the router's rule check does not let the ECO stage widen,
@@ -159,7 +198,13 @@ allows it (R68).
   the ECO stage's trunk width step brought it to 36 (R68). Because this
   check fails, `make signoff` exits with status 2 after the sign-off
   command's SIGNOFF PASS.
-- Global-route overflow (signoff/pending): 47 gcell edges (48 tracks) over the adjusted
+- Global-route overflow (signoff/pending): 17 gcell edges (17 tracks) on
+  the present flow's layout (R119), after last spreading rounds that keep
+  their best round and leave the cells of late paths in place; 10 without
+  that slack rule, at 0.8 ns of setup, which the ECO stage then missed
+  (R107, R115); on seeds 8 and 9 the rounds halve the count but cost setup
+  or end in a take-back that the stage rejects (R117, R118;
+  runs/r97_final_spreading.rst). On release 1.3 (R68): 47 gcell edges (48 tracks) over the adjusted
   capacity, none short of tracks, 21 of them at the east end of the area
   band and the rest single edges (runs/images). The band carries about 210 nets
   across its east half, where its met1 and met3 are full; on R42's layout
