@@ -126,7 +126,12 @@ the model of the same commit in the CI run named in the README.
        changes R69 to R96 moved the overflow with the draw and reached zero
        for no seed. The present flow (R119, not a release) ends global
        routing with 17 edges after last spreading rounds that keep their
-       best round (runs R97 to R119); the overflow stays open.
+       best round (runs R97 to R119, R121). Routing the nets over the edges
+       left again after each round reached 9 edges (R144) but that layout
+       failed sign-off's clock-pin slew at tt_025C_1v80 (R145), and rail
+       stacks thinned in the area band reached 2 edges but left the ECO
+       stage's clock balance unsettled; neither was kept (runs R122 to
+       R145). The overflow stays open.
    * - DR-9
      - High
      - u_cam at the south-edge centre overlapped u_area_1 by 165 um in height.

@@ -291,6 +291,26 @@ grid's met4 straps at twice their pitch (the static drop is 0.047% of the
 released seed then places and routes worse (180 edges, R97), so the grid
 stays as it is.
 
+Runs R122 to R145 (runs/r122_band_rail_feeds.rst) routed the nets over
+the edges left again after antenna repair and after each last spreading
+round, and thinned the rails' via stacks, whose met2 and met3 pads take
+tracks in every gcell that holds a met4 strap. Cut at x = 472 um, the area
+band carries 190 horizontal wires (107 on met1, 83 on met3); 170 of them
+are logic nets of one cluster that straddles the band's mouth, 20 go to
+u_area_0, and two are clock trunk nets. Routing the nets again takes the
+stage from 17 edges to 9 on the released seed (R124, R144: seven at the
+east end of the area band, one at the north-east corner of the cam memory
+and one in band N above u_bulk_odd, runs/images/r144_congestion.png), and
+that layout passes the ECO stage, but sign-off then reads four register
+clock pins at 151.5 ps against the 150 ps limit at tt_025C_1v80 (R145),
+so the step was taken back. Stacks at every fourth or eighth strap in the
+band (the rails there carry under a microampere per micron) end the stage
+at 2 edges, but on each such layout the ECO stage's clock balance does not
+settle and the insertion delay ends at 3.52 to 3.70 ns, over the 3.5 ns
+limit, so the grid keeps every stack. Thinned at the power grid stage, the
+stacks change the placer's routability estimate and with it the whole
+placement (226 edges, R135).
+
 Clock tree
 ==========
 

@@ -51,9 +51,12 @@ R69-R96   Routing capacity for the channel, the bands and the pockets:
 R97-R120  Sparser met4 straps; last spreading rounds at the end of the
           global route stage, kept at their best round; make signoff of
           the present flow (R119) and its record (R120)
+R122-R145 The nets over the edges left routed again after each last
+          spreading round, and fewer rail feeds in the area band (neither
+          kept); the release run on R121's layout (R143)
 ========= ==================================================================
 
 The hand-off timing reports of R68 are excerpted in timing_reports.rst, and
 the maps of the global route's overflow of R10, R25, R42, R51, R53, R55,
 R56, R58, R59, R62, R65, R69, R71, R73 to R77, R80, R84 to R86, R91,
-R94 and R119 lie in images/
+R94, R119 and R144 lie in images/

@@ -120,3 +120,27 @@ R118,2026-12-24,ac0ce9e + seed,global_route,,,,,,,,"seed 9 tree: kept round 1,21
 R119,2026-12-24,ac0ce9e,signoff,83276,1084280,0.269,0.0,0.060,17,0,"clean make signoff with the last spreading rounds (best round 15 kept, 6,789 cells of paths within 1.0 ns in place): global route 47 to 17 edges (17 tracks); 28 sign-off checks pass, the record fails on excepted endpoints (15,660 against R68's 15,658); own checks: insertion 3.273 ns, skew 0.534 ns, transition 0.477 ns pass, trunk wiring 48 of 795 fails (pending row); scan shift, four-state and floorplan pass; 48 min"
 R120,2026-12-24,ac0ce9e,record,83276,1084280,0.269,0.0,0.060,17,0,"signoff run --record on R119's layout and build: SIGNOFF PASS, 28 checks, record not compared; 15 figures written to runs/signoff.csv; 42 min"
 R121,2026-12-24,92ef2c5,signoff,83276,1084280,0.269,0.0,0.060,17,0,"clean make signoff with R120's record: SIGNOFF PASS, 29 checks, record 17 of 17; own checks as R119: insertion 3.273 ns, skew 0.534 ns, transition 0.477 ns pass, trunk wiring 48 of 795 fails (pending row); scan shift, four-state and floorplan pass; 58 min"
+R122,2026-12-25,8387fca,global_route,,,0.493,0.0,0.099,17,,"the present stage alone on R121's tree, for reference: 47 after antenna repair, 17 at the end (round 15), as R121"
+R123,2026-12-25,8387fca + routed again,global_route,,,0.489,0.0,0.099,12,,"eight routes of the nets over the edges left after antenna repair (47 to 35, then no change), then the last rounds: 12 (round 35)"
+R124,2026-12-25,8387fca + routed again,global_route,,,0.488,0.0,0.099,9,,"the nets over the edges left routed again after antenna repair and after each last round: 9 (round 25); detailed routing and the ECO stage then pass every ECO check (clk 2.733 to 3.260 ns, setup +0.003 ns and hold +0.063 ns on the ECO's extraction)"
+R125,2026-12-25,8387fca + routed again,global_route,,,0.488,0.0,0.099,9,,"as R124 with every net whose pins span the edges left (up to 1,946 nets): the same counts round by round"
+R126,2026-12-25,8387fca + routed again + rail feeds,global_route,,,0.302,0.0,0.101,8,,"R124 with the area band's rail stacks kept at every 2nd met4 strap: 8 (round 21)"
+R127,2026-12-25,8387fca + routed again + rail feeds,eco,,,0.429,0.0,0.101,3,,"stacks at every 3rd strap in the band: 3 (round 18); the ECO stage's clock balance does not settle (clk 2.963 to 3.554 ns, insertion over 3.5 ns)"
+R128,2026-12-25,8387fca + routed again + rail feeds,global_route,,,0.329,0.0,0.099,5,,"stacks at every 2nd strap over the whole core: 5 (round 29)"
+R129,2026-12-25,8387fca + routed again + rail feeds,global_route,,,0.124,0.0,0.097,16,,"stacks at every 3rd strap over the whole core: 108 after repair, 16 at the end"
+R130,2026-12-25,8387fca + routed again + rail feeds,global_route,,,-0.049,,0.097,18,,"every 2nd over the core and every 4th in the band: 216 after repair, 18 at the end"
+R131,2026-12-25,8387fca + routed again + rail feeds,eco,,,0.326,0.0,0.098,2,,"stacks at every 4th strap in the band: 2 (round 17); detailed routing clean, the ECO stage's clock balance does not settle (clk 2.933 to 3.695 ns), hold -0.006 ns at ff_n40C_1v95, one detour left; with the ECO's repairs without their last steps the rounds read the same through round 2 and the run was stopped"
+R132,2026-12-25,8387fca + routed again + rail feeds,global_route,,,0.140,0.0,0.095,18,,"every 2nd over the core and every 3rd in the band: 18"
+R133,2026-12-25,8387fca + routed again + rail feeds,global_route,,,0.334,0.0,0.099,6,,"stacks of the westmost strap alone in the band: 6 (round 10)"
+R134,2026-12-25,8387fca + routed again + rail feeds,eco,,,0.358,0.0,0.099,2,,"stacks at every 8th strap in the band: 2 (round 23); the ECO stage's clock balance does not settle (clk 2.946 to 3.524 ns)"
+R135,2026-12-25,8387fca + routed again + rail feeds at the grid stage,global_route,,,,,,226,,"R133's thinning at the power grid stage, whole flow from the floorplan: another placement, 768 edges after the first route, 226 at the end; the stage stopped"
+R136,2026-12-25,8387fca + routed again + rail feeds,global_route,,,,,,,,"R131 with each round that is not better taken back at once: the route after the first take-back read 685 edges, the stage stopped"
+R137,2026-12-25,8387fca + routed again + rail feeds,global_route,,,0.443,0.0,0.098,4,,"all stacks in the band's west 280 um, none east of it: 4 (round 29)"
+R138,2026-12-25,8387fca + routed again + rail feeds,eco,,,0.353,0.0,0.098,4,,"R131 with a plain incremental route in place of the pins connected again: 4 (round 15); the ECO stage's clock balance does not settle (clk 2.984 to 3.563 ns)"
+R139,2026-12-25,8387fca + routed again + rail feeds,global_route,,,0.326,0.0,0.098,2,,"R131 in the form first written for the flow: 2 (round 17), as R131"
+R140,2026-12-25,8387fca + routed again + rail feeds,eco,,,0.353,0.0,0.098,2,,"R139 with cells of paths within 1.5 ns kept in place (11,157): 2 (round 26); the ECO stage's clock balance does not settle (clk 2.942 to 3.568 ns)"
+R141,2026-12-25,8387fca + routed again + rail feeds,eco,,,0.086,0.0,0.098,3,,"R139 with cells of paths within 2.0 ns kept in place (13,800): 3 (round 38); the ECO stage's clock balance does not settle (clk 2.942 to 3.535 ns)"
+R142,2026-12-25,476bc44,global_route,,,0.488,0.0,0.099,9,,"the committed routing again without the rail feeds (route_again): 9 (round 25), as R124"
+R143,2026-12-25,92ef2c5,release,83276,1084280,0.269,0.0,0.060,17,0,"signoff run --release on R121's layout and build: SIGNOFF PASS, 29 checks, record 17 of 17; 36 min"
+R144,2026-12-25,4acf9cb,eco,83276,1084200,,,,9,0,"make gds on a clean clone with the nets over the edges left routed again (476bc44): global route 47 to 9 edges (round 25); ECO checks all pass; own clock check: insertion 3.260 ns, skew 0.527 ns, transition 0.451 ns pass, trunk wiring 56 of 791 fails; 17 min"
+R145,2026-12-25,4acf9cb,record,83276,1084200,0.273,0.0,0.061,9,0,"signoff run --record on R144's layout: SIGNOFF FAIL, clocks: clock-pin slew at tt_025C_1v80 151.5 ps on 4 of 12,828 pins (limit 150 ps); 27 passed; the record not kept, the flow taken back to 8387fca's global route stage (ce7edb8); 31 min"

@@ -111,9 +111,24 @@ runs/signoff.csv. A clean `make signoff` of commit 92ef2c5, which holds that rec
 R121, 58 min), ends SIGNOFF PASS with 29 checks (the record 17 of 17) on
 the same layout (global route 17 edges, the same figures); the project's
 checks read as in R119, so the trunk wiring check alone fails and make
-exits 2. Not run on this layout: `signoff run
---release` and the hand-off views for chip integration, which stay those of
-release 1.3. Sparser met4 straps (R97 to R99) were tried and not kept.
+exits 2. `signoff run signoff/hydraulic_engine.toml --release` on the same
+layout and build (run R143, 36 min) ends SIGNOFF PASS with 29 checks (the
+record 17 of 17) and R121's figures. The hand-off views for chip
+integration stay those of release 1.3; they were not built from this
+layout. Sparser met4 straps (R97 to R99) were tried and not kept.
+
+Runs R122 to R145 (runs/r122_band_rail_feeds.rst) tried two more changes
+at the global route stage, on R121's placement and tree. Routing the nets
+over the edges left again after each last spreading round took the stage
+from 17 edges to 9 (R124); built from a clean clone (R144) its layout
+passed the ECO stage (clk insertion 3.260 ns, skew 0.527 ns) but
+`signoff run --record` on it (R145) failed the clock-pin slew at
+tt_025C_1v80 on 4 of 12,828 register clock pins (151.5 ps against 150 ps),
+and its trunk wiring check read 56 of 791 nets. Fewer rail via stacks in
+the area band, whose pads take the band's tracks, ended the stage at 2 to
+8 edges, but on every such layout tried the ECO stage's clock balance did
+not settle (insertion 3.52 to 3.70 ns). Neither change was kept: commit
+ce7edb8 takes the stage back, and the present commits build R121's layout.
 
 ## Targets and results
 
@@ -183,7 +198,8 @@ allows it (R68).
 ## Open
 
 - Clock trunk rule (signoff/pending): 48 of 795 trunk nets on the present
-  flow's layout (R119: 26 off met3 and met4, 20 narrow, 2 both). On
+  flow's layout (R119: 26 off met3 and met4, 20 narrow, 2 both; 56 of 791
+  on R144's, not kept). On
   release 1.3, 36 of 783 trunk nets keep some wire
   below the rule's width (18 nets, up to 30.4 um a net) or off met3 and
   met4 (17 nets, up to 10.5 um), one net both (R68). The narrow pieces are
@@ -199,8 +215,12 @@ allows it (R68).
   check fails, `make signoff` exits with status 2 after the sign-off
   command's SIGNOFF PASS.
 - Global-route overflow (signoff/pending): 17 gcell edges (17 tracks) on
-  the present flow's layout (R119), after last spreading rounds that keep
-  their best round and leave the cells of late paths in place; 10 without
+  the present flow's layout (R119, R121), after last spreading rounds that keep
+  their best round and leave the cells of late paths in place; routing
+  the nets over the edges left again reached 9 but its layout failed the
+  clock-pin slew at tt_025C_1v80 (R144, R145), and fewer rail stacks in the
+  area band reached 2 but left the ECO stage's clock balance unsettled
+  (R126 to R141, runs/r122_band_rail_feeds.rst); 10 without
   that slack rule, at 0.8 ns of setup, which the ECO stage then missed
   (R107, R115); on seeds 8 and 9 the rounds halve the count but cost setup
   or end in a take-back that the stage rejects (R117, R118;
@@ -255,6 +275,10 @@ allows it (R68).
 - The ECO stage's clock balance settles on R42's layout in four rounds but
   raised the latest arrivals round after round on R48's (a probe's finding,
   runs R43 to R49): a changed placement may need a different balance.
+- The ECO stage mends clock-net transition at ss_100C_1v60 only, against
+  its own 0.48 ns target; sign-off also holds register clock pins to 150 ps
+  at tt_025C_1v80, which R144's layout missed on 4 pins by 1.5 ps (R145)
+  while R121's and R68's pass (143.97 ps on R68).
 - The relays and the balance that follows them add about 0.2 ns to the
   latest clock branches: insertion margin is 0.220 ns, where R25 had 0.306
   ns.
