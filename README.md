@@ -40,9 +40,8 @@ timing-reports` and `make picture` in the same build (the document
 Hydraulic model engine: integration notes). From commit 09e0d6a the flow
 changes (see The present flow below), so the present commits build run
 R119's layout, not R68's; release 1.3 is rebuilt from its tag. CI (`bash .ci/run`, which runs
-`make ci`) passed on a clean clone of commit ac0ce9e with an empty HOME
-(10 passed, 0 failed, 8 min); later commits change documents, the tools
-README and the sign-off record only.
+`make ci`) passed on a clean clone of commit cf4806b with an empty HOME
+(10 passed, 0 failed, 6 min); later commits change the README only.
 
 R68 is the layout of release 1.2 (run R61) with the clock trunk rule's
 width given back: from commit 22be724 the ECO stage re-encodes every trunk
