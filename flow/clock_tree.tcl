@@ -671,8 +671,10 @@ proc ct_remove_delay {inst cell} {
 # ECO stage calls ct_balance_routed: leaves behind the latest sinks are made
 # one step faster while that helps, and leaves whose sinks the clock reaches
 # more than ct_routed_skew before the latest are made slower along their
-# chain, as far as their sinks stay within the latest and their output edge
-# within ct_routed_leaf_slew. It returns the cells it changed.
+# chain, as far as their sinks stay within the latest, their output edge
+# within ct_routed_leaf_slew and their sinks' edge at the typical corner
+# within ct_typical_sink_slew (Clock-pin edge at the typical corner, below).
+# It returns the cells it changed.
 set ct_routed_skew      0.55
 set ct_routed_leaf_slew 0.22
 
@@ -794,7 +796,8 @@ proc ct_balance_routed {} {
         foreach size [lrange $chain [expr {[lsearch $chain $master] + 1}] end] {
             replace_cell $leaf $size
             lassign [ct_leaf_window $leaf $arrivals] low high
-            if {$high > $latest || [ct_net_slew $inst] > $::ct_routed_leaf_slew} break
+            if {$high > $latest || [ct_net_slew $inst] > $::ct_routed_leaf_slew
+                || [ct_typical_net_slew $inst] > $::ct_typical_sink_slew} break
             set kept $size
             if {$low >= $floor} break
         }
@@ -1047,12 +1050,104 @@ proc ct_repair_transition {} {
 }
 
 #------------------------------------------------------------------------------
+# Clock-pin edge at the typical corner
+#------------------------------------------------------------------------------
+# The specification, section Constraints, gives the clock edge at a register's
+# clock pin at the typical corner (150 ps), which the slow corner's clock-net
+# transition above does not bound: on the layout of run R144 a gate copy
+# stepped down to sdlclkp_2 gave four registers 0.265 ns at the slow corner,
+# under ct_routed_transition, and 151.5 ps at the typical one in sign-off
+# (R145), 156.1 ps on the flow's nominal extraction, which reads about 3%
+# above sign-off's there; 145 ps on it keeps sign-off near 141 ps. The ECO
+# stage times the typical corner too, on the kit's nominal rules, and a leaf
+# whose net has a load pin over ct_typical_sink_slew is made one step faster
+# along its chain while that lowers its worst pin there.
+# ct_slow_sink_leaves counts the leaves; ct_repair_sink_edge returns the
+# cells it changed.
+set ct_typical_sink_slew 0.145
+
+# Transition of a pin at the typical corner, the worse of rise and fall
+proc ct_typical_slew {pin_name} {
+    sta::redirect_string_begin
+    report_slews -digits 4 -corner $::typical_corner [get_pins $pin_name]
+    set text [sta::redirect_string_end]
+    set number {([0-9]+\.[0-9]+)}
+    if {![regexp " \\^ $number:$number v $number:$number" $text -> - rise - fall]} {
+        error "clock tree: no typical-corner transition read for $pin_name: [string trim $text]"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+# Worst typical-corner transition at the load pins of the net a cell drives
+proc ct_typical_net_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[ct_output $inst] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set worst [expr {max($worst, [ct_typical_slew "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"])}]
+    }
+    return $worst
+}
+
+# Leaves with a load pin over ct_typical_sink_slew: a list of {leaf worst}
+# pairs, the leaf a database instance
+proc ct_slow_sink_leaves {} {
+    set found {}
+    foreach net [dict get [clock_networks] leaf] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} continue
+        set worst [ct_typical_net_slew $driver]
+        if {$worst > $::ct_typical_sink_slew} { lappend found [list $driver $worst] }
+    }
+    return $found
+}
+
+proc ct_repair_sink_edge {} {
+    ct_init
+    set changed {}
+    set stuck {}
+    foreach item [ct_slow_sink_leaves] {
+        lassign $item inst worst
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set chain [ct_chain $master]
+        set index [lsearch $chain $master]
+        set kept $master
+        set before $worst
+        unset_dont_touch [get_cells $name]
+        while {$index > 0 && $worst > $::ct_typical_sink_slew} {
+            incr index -1
+            replace_cell $name [lindex $chain $index]
+            set slew [ct_typical_net_slew $inst]
+            if {$slew >= $worst} break
+            set kept [lindex $chain $index]
+            set worst $slew
+        }
+        replace_cell $name $kept
+        set_dont_touch [get_cells $name]
+        if {$kept ne $master} {
+            lappend changed $inst
+            note [format "  clock-pin edge: %s %s to %s, worst pin %.4f to %.4f ns at %s" \
+                $name $master $kept $before $worst $::typical_corner]
+        }
+        if {$worst > $::ct_typical_sink_slew} { lappend stuck [format "%s %s %.4f ns" $name $kept $worst] }
+    }
+    note [format "  clock-pin edge repair: %d leaves made faster, %d left over %.3f ns at %s" \
+        [llength $changed] [llength $stuck] $::ct_typical_sink_slew $::typical_corner]
+    foreach line $stuck { note "    still over: $line" }
+    return $changed
+}
+
+#------------------------------------------------------------------------------
 # Setup by the capturing leaf
 #------------------------------------------------------------------------------
 # Where a register path misses setup at the slow corner on the routed
 # database, the leaf that clocks the capturing register is made slower along
 # its chain, one step at a time, while that raises the endpoint's slack,
-# keeps the leaf's output edge within ct_routed_leaf_slew and its sinks
+# keeps the leaf's output edge within ct_routed_leaf_slew (and
+# ct_typical_sink_slew at the typical corner) and its sinks
 # within the latest arrival of the tree (so that neither insertion delay nor
 # skew grows), and leaves no hold miss at either corner. Where that leaves
 # the miss, the leaf gets a delay cell in front, the fastest of
@@ -1110,7 +1205,7 @@ proc ct_repair_setup_by_leaf {} {
             set trial [get_property [get_pins $pin_name] slack_max]
             set high [tcl::mathfunc::max {*}[lmap sink $sinks { ct_arrival $sink }]]
             if {$trial <= $slack || $high > $latest || [ct_net_slew $leaf] > $::ct_routed_leaf_slew
-                || [ct_worst_hold] < $hold_floor} break
+                || [ct_typical_net_slew $leaf] > $::ct_typical_sink_slew || [ct_worst_hold] < $hold_floor} break
             set kept [lindex $chain $index]
             set slack $trial
         }

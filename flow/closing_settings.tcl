@@ -9,15 +9,25 @@ source flow/settings.tcl
 #------------------------------------------------------------------------------
 # Setup and hold at the slow corner, hold at the fast one. The SRAMs have a
 # typical view only, which serves both corners under the grade's derates.
+# The typical corner serves the hand-off and, in the ECO stage, the
+# specification's clock-pin edge, which is given at that corner.
 set slow_corner           ss_100C_1v60
 set fast_corner           ff_n40C_1v95
+set typical_corner        tt_025C_1v80
 set fast_lib              $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib           $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+set corner_libs [dict create \
+    $slow_corner    $slow_lib \
+    $typical_corner $typical_lib \
+    $fast_corner    $fast_lib]
 
-# Extraction rules of the kit, maximum for the slow corner, minimum for the fast
+# Extraction rules of the kit, maximum for the slow corner, minimum for the
+# fast, nominal for the typical
 set rcx_rules_dir         $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set rcx_rules [dict create \
-    $slow_corner $rcx_rules_dir/rules.openrcx.sky130A.max.calibre \
-    $fast_corner $rcx_rules_dir/rules.openrcx.sky130A.min.calibre]
+    $slow_corner    $rcx_rules_dir/rules.openrcx.sky130A.max.calibre \
+    $fast_corner    $rcx_rules_dir/rules.openrcx.sky130A.min.calibre \
+    $typical_corner $rcx_rules_dir/rules.openrcx.sky130A.nom.calibre]
 
 #------------------------------------------------------------------------------
 # Clock tree

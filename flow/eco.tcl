@@ -8,6 +8,9 @@ source flow/clock_tree.tcl
 
 set ::clock_tree_built 1
 set design_input 9_detail_route
+# The typical corner for the clock-pin edge (clock_tree.tcl, Clock-pin edge
+# at the typical corner)
+set timing_corners [list $slow_corner $fast_corner $typical_corner]
 source flow/open_design.tcl
 set block [ord::get_db_block]
 open_summary eco
@@ -16,16 +19,20 @@ open_summary eco
 # Violations on extracted wires
 #------------------------------------------------------------------------------
 # The parasitics of the first round are those that the routing stage
-# extracted from this same database, one file a corner; each round extracts
-# its own.
-foreach corner [list $slow_corner $fast_corner] {
+# extracted from this same database, one file a corner, and the typical
+# corner's, extracted here; each round extracts its own.
+extract_parasitics -ext_model_file [dict get $rcx_rules $typical_corner]
+write_spef $pd_dir/9_detail_route_$typical_corner.spef
+foreach corner $timing_corners {
     read_spef -corner $corner $pd_dir/9_detail_route_$corner.spef
 }
 note_timing "routed database"
 
 # Failing checks by kind: setup and hold at any corner, the limits that repair
-# can mend, and the clk tree's spread against the balance of the tree stage
-# (clock_tree.tcl, Balance on the routed database)
+# can mend, the clk tree's spread against the balance of the tree stage
+# (clock_tree.tcl, Balance on the routed database) and the clock-net
+# transition at the slow corner. The clock-pin edge at the typical corner is
+# mended after the rounds (Clock-pin edge, below).
 proc failing_checks {} {
     set found [dict create setup 0 hold 0 limits 0 clock 0 transition 0]
     foreach scene [sta::scenes] {
@@ -78,8 +85,9 @@ proc eco_round {failing round} {
 
     # Each kind of repair runs only where its checks fail, and timing repair
     # without margins, so that cells and wires that pass stay as they are. The
-    # clk tree's transition is mended and the tree balanced first, since their
-    # changes move setup and hold.
+    # clk tree's transition (or the clock-pin edge, in the step after the
+    # rounds) is mended and the tree balanced first, since their changes move
+    # setup and hold.
     global_route -start_incremental
     # A relay's nets have no extracted wires until the round routes them, and
     # the estimate reads them far slower: the tree is balanced in the next
@@ -88,6 +96,7 @@ proc eco_round {failing round} {
     if {[dict get $failing transition]} {
         set relays [llength [lsearch -all -regexp [lmap cell [ct_repair_transition] { $cell getName }] {_relay(_[0-9]+)?$}]]
     }
+    if {[dict exists $failing sink_edge] && [dict get $failing sink_edge]} { ct_repair_sink_edge }
     if {[dict get $failing clock] && !$relays} { ct_balance_routed }
     if {[dict get $failing limits]} { repair_limits -slew_margin $::slew_margin -cap_margin $::cap_margin }
     if {[dict get $failing setup]} {
@@ -152,11 +161,11 @@ proc eco_round {failing round} {
     check_placement -verbose
 
     # Parasitics of the round's wires
-    foreach corner [list $::slow_corner $::fast_corner] {
+    foreach corner $::timing_corners {
         extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
         write_spef $::pd_dir/10_eco_$corner.spef
     }
-    foreach corner [list $::slow_corner $::fast_corner] {
+    foreach corner $::timing_corners {
         read_spef -corner $corner $::pd_dir/10_eco_$corner.spef
     }
     note_timing "after ECO round $round, extracted"
@@ -168,6 +177,66 @@ for {set round 1} {$mend && $round <= $eco_rounds} {incr round} {
     report_failing $failing " after round $round"
     if {[tcl::mathop::+ {*}[dict values $failing]] == 0} break
 }
+
+#------------------------------------------------------------------------------
+# Clock-pin edge
+#------------------------------------------------------------------------------
+# Leaves with a clock pin over the edge at the typical corner are made
+# faster (clock_tree.tcl, Clock-pin edge at the typical corner) in one more
+# round on the settled tree, which routes their nets again, and up to
+# edge_rounds rounds as above follow while a check fails. Within the rounds
+# above such a change would move their sinks' arrivals and start the
+# balance again: on the layout of run R144 it did not settle (R147). The step
+# is a trial, kept only if fewer such leaves remain and no check of the ECO
+# fails after it. The trials after it keep the count it leaves.
+proc slow_sink_leaf_count {} {
+    set count [llength [ct_slow_sink_leaves]]
+    note_value "  leaves with a clock pin over [format %.3f $::ct_typical_sink_slew] ns at $::typical_corner" $count
+    return $count
+}
+
+set edge_rounds 2
+
+proc mend_sink_edges {} {
+    set count [slow_sink_leaf_count]
+    set ::sink_edge_leaves $count
+    if {!$count} return
+    open_layout_trial
+    eco_round [dict create setup 0 hold 0 limits 0 clock 0 transition 0 sink_edge 1] "edge"
+    # Faster leaves clock their registers earlier, which can cost a few
+    # picoseconds of setup: rounds as above follow while a check fails
+    set failing [failing_checks]
+    report_failing $failing " after the edge round"
+    for {set round 1} {$round <= $::edge_rounds && [tcl::mathop::+ {*}[dict values $failing]] > 0} {incr round} {
+        eco_round $failing "edge $round"
+        set failing [failing_checks]
+        report_failing $failing " after edge round $round"
+    }
+    set left [slow_sink_leaf_count]
+    set failed [tcl::mathop::+ {*}[dict values $failing]]
+    if {$failed == 0 && $left < $count} {
+        keep_layout_trial
+        set ::sink_edge_leaves $left
+        note_timing "after the clock-pin edge, extracted"
+        return
+    }
+    drop_layout_trial
+    note [format "clock-pin edge taken back: %d leaves left, %d failing checks" $left $failed]
+    foreach corner $::timing_corners {
+        extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
+        write_spef $::pd_dir/10_eco_$corner.spef
+    }
+}
+
+# Failing checks of a trial after this step: those of failing_checks, and
+# one more where the trial leaves more leaves over the clock-pin edge
+proc trial_failures {} {
+    set failed [tcl::mathop::+ {*}[dict values [failing_checks]]]
+    if {[slow_sink_leaf_count] > $::sink_edge_leaves} { incr failed }
+    return $failed
+}
+
+mend_sink_edges
 
 #------------------------------------------------------------------------------
 # Detours
@@ -232,15 +301,15 @@ proc reroute_detours {} {
     filler_placement $::fill_cells
     density_fill -rules $::fill_rules
     global_connect
-    foreach corner [list $::slow_corner $::fast_corner] {
+    foreach corner $::timing_corners {
         extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
         write_spef $::pd_dir/10_eco_$corner.spef
     }
-    foreach corner [list $::slow_corner $::fast_corner] {
+    foreach corner $::timing_corners {
         read_spef -corner $corner $::pd_dir/10_eco_$corner.spef
     }
     set left [detoured_nets]
-    set failed [tcl::mathop::+ {*}[dict values [failing_checks]]]
+    set failed [trial_failures]
     if {$failed == 0 && [llength $left] < [llength $detours]} {
         keep_layout_trial
         note_value "nets led round after routing them again" [llength $left]
@@ -249,7 +318,7 @@ proc reroute_detours {} {
     }
     drop_layout_trial
     note [format "detours routed again and taken back: %d left, %d failing checks" [llength $left] $failed]
-    foreach corner [list $::slow_corner $::fast_corner] {
+    foreach corner $::timing_corners {
         extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
         write_spef $::pd_dir/10_eco_$corner.spef
     }
@@ -273,14 +342,14 @@ proc widen_trunks {} {
     set trunk [dict get [clock_networks] trunk]
     lassign [widen_trunk_wires $trunk $::clock_trunk_layers $::report_dir/eco_trunk_width.rpt] widened nets left
     density_fill -rules $::fill_rules
-    foreach corner [list $::slow_corner $::fast_corner] {
+    foreach corner $::timing_corners {
         extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
         write_spef $::pd_dir/10_eco_$corner.spef
     }
-    foreach corner [list $::slow_corner $::fast_corner] {
+    foreach corner $::timing_corners {
         read_spef -corner $corner $::pd_dir/10_eco_$corner.spef
     }
-    set failed [tcl::mathop::+ {*}[dict values [failing_checks]]]
+    set failed [trial_failures]
     if {$failed == 0} {
         keep_layout_trial
         note_value "trunk wire segments given the rule's width" $widened
@@ -291,7 +360,7 @@ proc widen_trunks {} {
     }
     drop_layout_trial
     note "trunk width taken back: $failed failing checks"
-    foreach corner [list $::slow_corner $::fast_corner] {
+    foreach corner $::timing_corners {
         extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
         write_spef $::pd_dir/10_eco_$corner.spef
     }
@@ -312,6 +381,7 @@ detailed_route -check_only -output_drc $report_dir/eco_check.rpt
 note_value "router violations" [count_violations $report_dir/eco_check.rpt]
 note_value "nets with antenna violations" [check_antennas -report_file $report_dir/eco_antennas.txt]
 report_failing [failing_checks] " after the ECO"
+note_value "failing sink_edge checks after the ECO" [slow_sink_leaf_count]
 note_value "limit violations after the ECO, macro and clk tree pins included" [limit_violation_count]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_limits.txt
 close $summary

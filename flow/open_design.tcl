@@ -3,15 +3,17 @@
 #==============================================================================
 
 # The caller names design_input, a database of pd_dir without its extension,
-# and sets ::clock_tree_built once the tree stands.
-define_corners $slow_corner $fast_corner
+# and sets ::clock_tree_built once the tree stands. It may name the corners
+# in timing_corners; else the session times the slow and fast ones.
+if {![info exists timing_corners]} { set timing_corners [list $slow_corner $fast_corner] }
+define_corners {*}$timing_corners
 
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs { read_lef $lef }
 
-foreach {corner lib} [list $slow_corner $slow_lib $fast_corner $fast_lib] {
-    read_liberty -corner $corner $lib
+foreach corner $timing_corners {
+    read_liberty -corner $corner [dict get $corner_libs $corner]
     foreach sram_lib $sram_libs { read_liberty -corner $corner $sram_lib }
 }
 

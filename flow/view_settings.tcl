@@ -9,16 +9,10 @@ set views_dir             [setting_from_env PD_VIEWS_DIR build/views]
 #------------------------------------------------------------------------------
 # Corners
 #------------------------------------------------------------------------------
-# The typical corner serves the hand-off only; the flow times slow and fast.
-set typical_corner        tt_025C_1v80
-set typical_lib           $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+# The corners, their libraries and extraction rules are those of
+# closing_settings.tcl.
 set view_corners          [list $slow_corner $typical_corner $fast_corner]
-set corner_libs [dict create \
-    $slow_corner    $slow_lib \
-    $typical_corner $typical_lib \
-    $fast_corner    $fast_lib]
-set view_rcx_rules [dict merge $rcx_rules [dict create \
-    $typical_corner $rcx_rules_dir/rules.openrcx.sky130A.nom.calibre]]
+set view_rcx_rules        $rcx_rules
 
 #------------------------------------------------------------------------------
 # Modes
