@@ -53,6 +53,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 note_value "gcell edges over capacity, after antenna repair" [lindex [overflow_count $congestion] 0]
+route_again $congestion
 
 #------------------------------------------------------------------------------
 # Last spreading rounds, ending at the best one

@@ -309,11 +309,61 @@ proc spread_at_overflow {report rounds} {
 }
 set ::spread_padded [dict create]
 
+# Signal nets named over the edges over capacity in a congestion report
+proc nets_over_capacity {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set names {}
+    set sources ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+        if {[regexp {congestion:([0-9]+)} $line -> tracks] && $tracks > 0} {
+            foreach item $sources {
+                if {[string match net:* $item]} {
+                    lappend names [string map {\\ ""} [string range $item 4 end]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# The nets over the edges over capacity routed again: one sink pin of each
+# signal net that may be touched is disconnected and connected again, and an
+# incremental route follows. The router then takes the nets round the
+# congestion again in a few more passes. Where the count stays, a second
+# call changes nothing; after a round of spreading it lowers the count a
+# little more (runs R123 and R124, runs/r122_band_rail_feeds.rst). Writes
+# the congestion report.
+proc route_again {report} {
+    set block [ord::get_db_block]
+    set touched 0
+    global_route -start_incremental
+    foreach name [nets_over_capacity $report] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "route again: the congestion report names net $name, which the design lacks" }
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+                $iterm disconnect
+                $iterm connect $net
+                incr touched
+                break
+            }
+        }
+    }
+    global_route -end_incremental
+    lassign [overflow_count $report] edges tracks
+    note [format "    routed again: %4d nets, %4d edges over capacity, %4d tracks" $touched $edges $tracks]
+}
+
 # The last spreading rounds, after repair and antenna diodes. The router
 # leaves edges over capacity after every incremental route, and the rounds
 # lower the count only on average, from round to round it moves up and down.
 # Each round pads the cells in and beside every edge over capacity by one
-# more site and routes the moved cells' nets again; a round that gives fewer
+# more site, routes the moved cells' nets again, and routes the nets over
+# the edges left once more (route_again); a round that gives fewer
 # edges (or as many with fewer tracks) is kept, and the rounds after the
 # last kept one are taken back at the end. Nothing is routed after that,
 # since a route after a trial taken back loses the router's history.
@@ -365,6 +415,7 @@ proc spread_to_best {report rounds padding padding_limit displacement min_slack}
         }
         detailed_placement -max_displacement $displacement
         global_route -end_incremental
+        route_again $report
         lassign [overflow_count $report] edges tracks
         set kept [expr {$edges < $best_edges || ($edges == $best_edges && $tracks < $best_tracks)}]
         note [format "  last spreading round %2d: %5d cells padded, %4d edges over capacity, %4d tracks%s" \
