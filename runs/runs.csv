@@ -144,3 +144,9 @@ R142,2026-12-25,476bc44,global_route,,,0.488,0.0,0.099,9,,"the committed routing
 R143,2026-12-25,92ef2c5,release,83276,1084280,0.269,0.0,0.060,17,0,"signoff run --release on R121's layout and build: SIGNOFF PASS, 29 checks, record 17 of 17; 36 min"
 R144,2026-12-25,4acf9cb,eco,83276,1084200,,,,9,0,"make gds on a clean clone with the nets over the edges left routed again (476bc44): global route 47 to 9 edges (round 25); ECO checks all pass; own clock check: insertion 3.260 ns, skew 0.527 ns, transition 0.451 ns pass, trunk wiring 56 of 791 fails; 17 min"
 R145,2026-12-25,4acf9cb,record,83276,1084200,0.273,0.0,0.061,9,0,"signoff run --record on R144's layout: SIGNOFF FAIL, clocks: clock-pin slew at tt_025C_1v80 151.5 ps on 4 of 12,828 pins (limit 150 ps); 27 passed; the record not kept, the flow taken back to 8387fca's global route stage (ce7edb8); 31 min"
+R146,2026-12-25,4acf9cb + typical edge in the rounds,eco,,,0.049,0.0,-0.000,9,0,"ECO stage alone on R144's routed database with tt_025C_1v80 timed and leaves over 140 ps there made faster within the repair rounds: 10 leaves in round 1, 2 more in round 2 after the balance slowed them; six rounds end with hold -0.000 ns at ff_n40C_1v95 and one limit, clk 2.735 to 3.260 ns; not kept"
+R147,2026-12-25,4acf9cb + typical edge in the rounds + bound,eco,,,0.028,0.0,-0.022,9,0,"as R146 at 145 ps, with the routed balance and the setup repair by leaf held within it: 3 leaves in round 1, 2 in round 2; round 3 ends at skew 0.624 ns and the balance raises the latest arrival each round (3.365 to 3.451 ns); stopped in round 4"
+R148,2026-12-25,4acf9cb + typical edge after the rounds,eco,,,0.000,0.0,0.063,9,0,"the edge step after the rounds as a trial: the rounds settle in four (clk 2.727 to 3.260 ns), 6 leaves made faster and none left over 145 ps, but setup reads -0.000 ns after it and the trial is taken back"
+R149,2026-12-25,4acf9cb + typical edge after the rounds + rounds,eco,,,0.015,0.0,0.063,9,0,"as R148 with up to two rounds after the edge round while a check fails: one round mends a clock-net transition, every ECO check passes, 0 leaves over 145 ps at tt_025C_1v80, clk 2.727 to 3.261 ns; kept (commit b29d0a6)"
+R150,2026-12-25,4711739,eco,83276,1084290,,,,9,0,"make gds with an empty HOME on a clone built to detailed routing from the working copy of b29d0a6 and 4711739 and then reset to 4711739, where make redid the ECO and GDS stages alone; global route 47 to 9 edges (round 25), detailed route identical to R144's, ECO as R149; own clock check: insertion 3.261 ns, skew 0.534 ns, transition 0.463 ns pass, trunk wiring 59 of 792 fails"
+R151,2026-12-25,4711739,record,83276,1084290,0.277,0.0,0.061,9,0,"signoff run --record on R150's layout: SIGNOFF PASS, 28 checks, clocks 16 of 16 (clock-pin slew at tt_025C_1v80 within 150 ps), figures written to runs/signoff.csv; 31 min"
