@@ -124,14 +124,16 @@ the model of the same commit in the CI run named in the README.
        seeds 8 and 9 on the same flow end global routing at 1,313 and 2,578
        edges (runs R58 and R62 to R67): 47 is a favourable draw. Capacity
        changes R69 to R96 moved the overflow with the draw and reached zero
-       for no seed. The present flow (R119, not a release) ends global
-       routing with 17 edges after last spreading rounds that keep their
-       best round (runs R97 to R119, R121). Routing the nets over the edges
-       left again after each round reached 9 edges (R144) but that layout
-       failed sign-off's clock-pin slew at tt_025C_1v80 (R145), and rail
-       stacks thinned in the area band reached 2 edges but left the ECO
-       stage's clock balance unsettled; neither was kept (runs R122 to
-       R145). The overflow stays open.
+       for no seed. Last spreading rounds that keep their best round
+       ended global routing with 17 edges (runs R97 to R119, R121).
+       Routing the nets over the edges left again after each round reaches
+       9 edges (R144); that layout first failed sign-off's clock-pin slew
+       at tt_025C_1v80 (R145), which the ECO stage now mends (R146 to
+       R149), and the present flow (R152, not a release) ends global
+       routing with 9 edges and signs off. Rail stacks thinned in the area
+       band reached 2 edges but left the ECO stage's clock balance
+       unsettled and were not kept (runs R122 to R145). The overflow stays
+       open.
    * - DR-9
      - High
      - u_cam at the south-edge centre overlapped u_area_1 by 165 um in height.

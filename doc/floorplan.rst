@@ -280,11 +280,11 @@ rounds back, and an incremental route with nothing changed must then read
 the kept count or the stage stops. Cells on the worst path to an endpoint
 with less than 1.0 ns of setup slack stay in place, since without that
 rule the rounds cost 0.8 ns of setup on seed 7 and the ECO stage then
-missed setup (R115). On the present floorplan and seed the stage ends at
-17 edges (17 tracks) in place of 47, at the east end of the area band as
-before (runs/images/r119_congestion.png); the clean ``make signoff`` of
-run R119 routes it with no router violation and passes every sign-off check
-but the record. On seeds 8 and 9 the rounds lower the count by about half
+missed setup (R115). On the present floorplan and seed these rounds end
+the stage at 17 edges (17 tracks) in place of 47, at the east end of the
+area band as before (runs/images/r119_congestion.png); the clean ``make
+signoff`` of run R119 routes it with no router violation and passes every
+sign-off check but the record. On seeds 8 and 9 the rounds lower the count by about half
 but cost setup or end in a take-back that the check rejects. The power
 grid's met4 straps at twice their pitch (the static drop is 0.047% of the
 3% limit) give the router 7 to 11% more resources on met2 to met4, but the
@@ -303,7 +303,11 @@ east end of the area band, one at the north-east corner of the cam memory
 and one in band N above u_bulk_odd, runs/images/r144_congestion.png), and
 that layout passes the ECO stage, but sign-off then reads four register
 clock pins at 151.5 ps against the 150 ps limit at tt_025C_1v80 (R145),
-so the step was taken back. Stacks at every fourth or eighth strap in the
+so the step was taken back at first. Since the ECO stage mends that edge
+(runs R146 to R149, section Clock tree below), commit 4711739 keeps the
+step, and the present flow ends the global route stage at 9 edges (9
+tracks) on the released seed; its layout signs off (R152,
+runs/r146_typical_clock_edge.rst). Stacks at every fourth or eighth strap in the
 band (the rails there carry under a microampere per micron) end the stage
 at 2 edges, but on each such layout the ECO stage's clock balance does not
 settle and the insertion delay ends at 3.52 to 3.70 ns, over the 3.5 ns
@@ -374,8 +378,16 @@ root or hub already at its fastest gets a relay for its far pins, after
 which the balance waits a round for the relay's routed wires. The cells
 above the latest leaves are made faster where that helps, and a setup miss
 is first mended by making the capturing leaf slower, within the latest
-arrival and with no hold miss (runs R34 to R39). pclk, with 99 registers
-near its port, keeps the tree builder's tree.
+arrival and with no hold miss (runs R34 to R39). After its rounds, the ECO
+stage reads the edge at every load pin of every leaf at tt_025C_1v80, on
+the kit's nominal extraction, against the specification's 150 ps at a
+register's clock pin: a leaf with a pin over 145 ps is made one step
+faster along its chain in one more round, which up to two rounds follow
+while a check fails, and the step is kept only if every ECO check passes
+after it. The routed balance and the setup repair by leaf slow a leaf only
+while its pins stay within 145 ps there. On the layout of run R150 the step
+speeds up six gate copies that read 145.3 to 159.3 ps (runs R146 to R149). pclk,
+with 99 registers near its port, keeps the tree builder's tree.
 
 The levels of the tree on the routed layout of run R68 (the tree of run R42) are counted below,
 by ``python3 scripts/clock_levels.py build/pd/final.def``. Every level but

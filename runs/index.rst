@@ -54,9 +54,13 @@ R97-R120  Sparser met4 straps; last spreading rounds at the end of the
 R122-R145 The nets over the edges left routed again after each last
           spreading round, and fewer rail feeds in the area band (neither
           kept); the release run on R121's layout (R143)
+R146-R153 The clock-pin edge at the typical corner in the ECO stage, and
+          routing again kept; the record (R151), make signoff (R152) and
+          the release run (R153) of the present flow
 ========= ==================================================================
 
 The hand-off timing reports of R68 are excerpted in timing_reports.rst, and
 the maps of the global route's overflow of R10, R25, R42, R51, R53, R55,
 R56, R58, R59, R62, R65, R69, R71, R73 to R77, R80, R84 to R86, R91,
-R94, R119 and R144 lie in images/
+R94, R119 and R144 lie in images/, with the picture of R152's routed
+layout (r152_routed.png)

@@ -1,7 +1,6 @@
-=====================================================================
-R122 to R145: routing again after each round, fewer rail feeds in the
-area band, and the release run on R121's layout
-=====================================================================
+======================================================================
+R122 to R145: routing again, fewer rail feeds, the release run on R121
+======================================================================
 
 R119 and R121 end the global route stage with 17 gcell edges (17 tracks)
 over the adjusted capacity, at the east end of the band between the area

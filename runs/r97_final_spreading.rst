@@ -1,7 +1,6 @@
-=====================================================================
-R97 to R119: sparser met4 straps, and last spreading rounds at the end
-of the global route stage
-=====================================================================
+=======================================================================
+R97 to R119: sparser met4 straps, last spreading rounds at global route
+=======================================================================
 
 R68's global route ends with 47 gcell edges (48 tracks) over the adjusted
 capacity, all of them over by one track and none short of real tracks.
@@ -53,24 +52,24 @@ most 10 um, and routes the moved cells' nets again. R100 to R103 run on
 the clock tree databases of R68 (seed 7), R62 (seed 9, rebuilt on the
 present flow) and R97 and R99 (the sparser grid); the rest as named.
 
-=====  ============================================  ===========  =================  =========
-Run    Variant                                       Before       Rounds: best, end  Setup ns
-=====  ============================================  ===========  =================  =========
-R100   seed 7, 12 rounds, up to 2 sites              47           18 (round 11), 18  +0.490
-R101   seed 7, 30 rounds, up to 3 sites              47           35 (round 1), 100  -0.957
-R102   seed 9, up to 3 sites                         2,578        1,820 after two    stopped
+=====  ============================================  ===========  ===================  =========
+Run    Variant                                       Before       Rounds: best, end    Setup ns
+=====  ============================================  ===========  ===================  =========
+R100   seed 7, 12 rounds, up to 2 sites              47           18 (round 11), 18    +0.490
+R101   seed 7, 30 rounds, up to 3 sites              47           35 (round 1), 100    -0.957
+R102   seed 9, up to 3 sites                         2,578        1,820 after two      stopped
                                                                   rounds of 3,590
                                                                   cells
-R103   R99's tree, 30 rounds, up to 3 sites          649          262 (round 23)     -0.945
-R104   seed 7, up to 2 sites, best round kept        47           18 (round 11)      +0.490
-R105   seed 7, up to 1 site, best round kept         47           26 (round 6)       +0.494
-R106   R97's tree, up to 2 sites, best round kept    180          59 (round 23)      +0.307
-R107   seed 7, 40 rounds, 2 sites raised to 5,       47           10 (round 24), 190 -0.302
+R103   R99's tree, 30 rounds, up to 3 sites          649          262 (round 23)       -0.945
+R104   seed 7, up to 2 sites, best round kept        47           18 (round 11)        +0.490
+R105   seed 7, up to 1 site, best round kept         47           26 (round 6)         +0.494
+R106   R97's tree, up to 2 sites, best round kept    180          59 (round 23)        +0.307
+R107   seed 7, 40 rounds, 2 sites raised to 5,       47           10 (round 24), 190   -0.302
        best round kept
-R108   R97's tree, as R107                           180          48 (round 30), 282 -0.382
-R109   R88's tree (spreading before the tree), as    63           10 (round 30), 21  +0.188
+R108   R97's tree, as R107                           180          48 (round 30), 282   -0.382
+R109   R88's tree (spreading before the tree), as    63           10 (round 30), 21    +0.188
        R107
-=====  ============================================  ===========  =================  =========
+=====  ============================================  ===========  ===================  =========
 
 R102 was stopped by hand after two rounds: each round padded about 3,590
 cells and took several minutes, and the count stayed over 1,800.

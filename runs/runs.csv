@@ -150,3 +150,5 @@ R148,2026-12-25,4acf9cb + typical edge after the rounds,eco,,,0.000,0.0,0.063,9,
 R149,2026-12-25,4acf9cb + typical edge after the rounds + rounds,eco,,,0.015,0.0,0.063,9,0,"as R148 with up to two rounds after the edge round while a check fails: one round mends a clock-net transition, every ECO check passes, 0 leaves over 145 ps at tt_025C_1v80, clk 2.727 to 3.261 ns; kept (commit b29d0a6)"
 R150,2026-12-25,4711739,eco,83276,1084290,,,,9,0,"make gds with an empty HOME on a clone built to detailed routing from the working copy of b29d0a6 and 4711739 and then reset to 4711739, where make redid the ECO and GDS stages alone; global route 47 to 9 edges (round 25), detailed route identical to R144's, ECO as R149; own clock check: insertion 3.261 ns, skew 0.534 ns, transition 0.463 ns pass, trunk wiring 59 of 792 fails"
 R151,2026-12-25,4711739,record,83276,1084290,0.277,0.0,0.061,9,0,"signoff run --record on R150's layout: SIGNOFF PASS, 28 checks, clocks 16 of 16 (clock-pin slew at tt_025C_1v80 within 150 ps), figures written to runs/signoff.csv; 31 min"
+R152,2026-12-25,6b4d1ba,signoff,83276,1084290,0.277,0.0,0.061,9,0,"clean make signoff with an empty build folder and an empty HOME: global route 47 to 9 edges (9 tracks, round 25), SIGNOFF PASS with 29 checks, the record 17 of 17; own checks: insertion 3.261 ns, skew 0.534 ns, transition 0.463 ns, scan shift, four-state and 28 floorplan targets pass, trunk wiring 59 of 792 fails (make exits 2); 51 min"
+R153,2026-12-25,6b4d1ba,release,83276,1084290,0.277,0.0,0.061,9,0,"signoff run --release on R152's layout and build: SIGNOFF PASS, 29 checks, record 17 of 17; 33 min"

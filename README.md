@@ -39,9 +39,7 @@ timing reports and layout picture were built by `make views`, `make
 timing-reports` and `make picture` in the same build (the document
 Hydraulic model engine: integration notes). From commit 09e0d6a the flow
 changes (see The present flow below), so the present commits build run
-R119's layout, not R68's; release 1.3 is rebuilt from its tag. CI (`bash .ci/run`, which runs
-`make ci`) passed on a clean clone of commit cf4806b with an empty HOME
-(10 passed, 0 failed, 6 min); later commits change the README only.
+R152's layout, not R68's; release 1.3 is rebuilt from its tag. CI (`bash .ci/run`, which runs `make ci`) passed on a clean clone of commit 9c73596 with an empty HOME (10 passed, 0 failed, 8 min); later commits change documents and records only.
 
 R68 is the layout of release 1.2 (run R61) with the clock trunk rule's
 width given back: from commit 22be724 the ECO stage re-encodes every trunk
@@ -81,58 +79,55 @@ edges for seed 9 (R84), takes about 225,000 um2 more keep-outs and places
 at 57.4% utilization, against the specification's starting 45% and the
 floorplan check's 55% bound. The released layout is unchanged.
 
-## The present flow: run R119
+## The present flow: run R152
 
-From commit ac0ce9e the global route stage ends with up to 40 more
-spreading rounds after antenna repair, at every gcell edge over capacity,
-keeps the round with the fewest edges and takes the later ones back, and
-leaves in place the cells of paths within 1.0 ns of setup slack
-(runs/r97_final_spreading.rst). On the present floorplan and seed the
-stage ends at 17 gcell edges (17 tracks) over the adjusted capacity in
-place of R68's 47, still at the east end of the area band
-(runs/images/r119_congestion.png). Three faults that the new layout brought
-out were mended on the way (R115): the detail route stage legalises the
-router's diodes with the padding of the padded cells, the ECO stage's trunk
-width step matches net names with escaped brackets, and the ECO stage's
-trials go through the layout hooks.
+From commit 4711739 the global route stage routes the nets over the gcell
+edges left again after antenna repair and after each last spreading round,
+and from commit b29d0a6 the ECO stage holds the clock edge at every leaf's
+load pins to the specification's 150 ps at tt_025C_1v80, which it now
+times on the kit's nominal extraction: after its rounds, a leaf with a pin
+over 145 ps is made faster in one more round, kept only if every ECO check
+passes after it (runs/r146_typical_clock_edge.rst). On the present
+floorplan and seed the global route stage ends at 9 gcell edges (9 tracks)
+over the adjusted capacity, in place of R68's 47 and R119's 17
+(runs/images/r144_congestion.png shows the same global route).
 
-`make signoff` on a clean clone of commit ac0ce9e with an empty build
-folder and an empty HOME (run R119, 48 min) passes 28 sign-off checks and
-fails the record alone, which held R68's figures (15,660 excepted endpoints
-against 15,658); setup +0.269 ns, hold +0.060 ns at ff_n40C_1v95, power
-123.27 mW (an estimate), no router violation, no DRC fault, LVS clean. Of
-the project's checks, clk insertion 3.273 ns, skew 0.534 ns, clock-net
-transition 0.477 ns, scan shift, four-state outputs and the 28 floorplan
-and scan targets pass; the trunk wiring check fails on 48 of 795 trunk nets
-(36 of 783 in R68). `signoff run --record` on the same layout (run R120)
-ended SIGNOFF PASS with 28 checks and wrote R119's figures to
-runs/signoff.csv. A clean `make signoff` of commit 92ef2c5, which holds that record (run
-R121, 58 min), ends SIGNOFF PASS with 29 checks (the record 17 of 17) on
-the same layout (global route 17 edges, the same figures); the project's
-checks read as in R119, so the trunk wiring check alone fails and make
-exits 2. `signoff run signoff/hydraulic_engine.toml --release` on the same
-layout and build (run R143, 36 min) ends SIGNOFF PASS with 29 checks (the
-record 17 of 17) and R121's figures. The hand-off views for chip
-integration stay those of release 1.3; they were not built from this
-layout. Sparser met4 straps (R97 to R99) were tried and not kept.
+`make signoff` on a clean clone of commit 6b4d1ba, which holds the record
+of this layout, with an empty build folder and an empty HOME (run R152,
+51 min), ends SIGNOFF PASS with 29 checks (the record 17 of 17): setup
++0.277 ns, hold +0.061 ns at ff_n40C_1v95, power 123.27 mW (an estimate),
+70,136 endpoints timed and 15,658 excepted, the register clock-pin slew at
+tt_025C_1v80 within 150 ps, no router violation, no DRC fault, LVS clean.
+Of the project's checks, clk insertion 3.261 ns, skew 0.534 ns, clock-net
+transition 0.463 ns, scan shift, four-state outputs and the 28 floorplan
+and scan targets pass; the trunk wiring check fails on 59 of 792 trunk
+nets (48 of 795 in R119, 36 of 783 in R68), so make exits 2. The record
+came from `signoff run --record` on the same layout built from commit
+4711739 (runs R150 and R151). `signoff run signoff/hydraulic_engine.toml
+--release` on the same layout and build (run R153, 33 min) ends SIGNOFF
+PASS with 29 checks (the record 17 of 17). This layout is not a release:
+its global route is better than R68's but its trunk wiring worse, and the
+hand-off views stay those of release 1.3. Its routed layout is pictured in
+runs/images/r152_routed.png.
 
-Runs R122 to R145 (runs/r122_band_rail_feeds.rst) tried two more changes
-at the global route stage, on R121's placement and tree. Routing the nets
-over the edges left again after each last spreading round took the stage
-from 17 edges to 9 (R124); built from a clean clone (R144) its layout
-passed the ECO stage (clk insertion 3.260 ns, skew 0.527 ns) but
-`signoff run --record` on it (R145) failed the clock-pin slew at
-tt_025C_1v80 on 4 of 12,828 register clock pins (151.5 ps against 150 ps),
-and its trunk wiring check read 56 of 791 nets. Fewer rail via stacks in
-the area band, whose pads take the band's tracks, ended the stage at 2 to
-8 edges, but on every such layout tried the ECO stage's clock balance did
-not settle (insertion 3.52 to 3.70 ns). Neither change was kept: commit
-ce7edb8 takes the stage back, and the present commits build R121's layout.
+Before it, from commit ac0ce9e the global route stage ended with up to 40
+more spreading rounds at every gcell edge over capacity, keeping the best
+round and leaving in place the cells of paths within 1.0 ns of setup slack
+(runs/r97_final_spreading.rst): 17 edges (runs R119 to R121, R121 a clean
+`make signoff` with SIGNOFF PASS and R143 its release run). Routing again
+took that to 9 (R124, R144), but R144's layout failed sign-off's
+clock-pin slew at tt_025C_1v80 on 4 of 12,828 register clock pins (151.5
+ps against 150 ps, R145), which the ECO stage did not read until commit
+b29d0a6. Fewer rail via stacks in the area band ended the stage at 2 to 8
+edges, but on every such layout tried the ECO stage's clock balance did not
+settle (insertion 3.52 to 3.70 ns), and they were not kept
+(runs/r122_band_rail_feeds.rst). Sparser met4 straps (R97 to R99) were not
+kept either.
 
 ## Targets and results
 
 Every figure comes from run R68, the layout of release 1.3, which commit
-22be724 builds; the present flow's run R119 differs as the section above
+22be724 builds; the present flow's run R152 differs as the section above
 says. The
 RTL is frozen at commit e17fe24 (the specification, section RTL freeze), and
 the outline is frozen with it at 1,676 x 2,514 um, die_area_um2 = 4,213,464,
@@ -156,7 +151,7 @@ typical-only views and are estimates.
 | Clock-pin slew at typical | at most 150 ps | 143.97 ps |
 | Clock trunk rule | zero nets off met3/met4 or below double width | 36 of 783 trunk nets with some wire off the rule (own check, **fails**; 63 in R61) |
 | Slew, load, fanout | 0.8 ns data | pass |
-| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks; R68's global route is R42's, counted anew in R43 (**open**); the present flow's R119 ends at 17 edges (17 tracks) with last spreading rounds; seeds 8 and 9 of the same flow end at 1,313 and 2,578 (R58, R62), and no capacity change of R69 to R96 reached zero for any seed. No net is routed over four times its half-perimeter and 500 um beyond (scripts/route_detours.py) |
+| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks; R68's global route is R42's, counted anew in R43 (**open**); the present flow's R152 ends at 9 edges (9 tracks) with last spreading rounds and routing again; seeds 8 and 9 of the same flow end at 1,313 and 2,578 (R58, R62), and no capacity change of R69 to R96 reached zero for any seed. No net is routed over four times its half-perimeter and 500 um beyond (scripts/route_detours.py) |
 | Router markers, antenna, DRC | none | none |
 | LVS, gate-level simulation, equivalence, rtl | pass | pass |
 | Power at the workload | | 123.12 mW, an estimate |
@@ -196,9 +191,9 @@ allows it (R68).
 
 ## Open
 
-- Clock trunk rule (signoff/pending): 48 of 795 trunk nets on the present
-  flow's layout (R119: 26 off met3 and met4, 20 narrow, 2 both; 56 of 791
-  on R144's, not kept). On
+- Clock trunk rule (signoff/pending): 59 of 792 trunk nets on the present
+  flow's layout (R152: 27 off met3 and met4, 29 narrow, 3 both; 48 of 795
+  on R119's). On
   release 1.3, 36 of 783 trunk nets keep some wire
   below the rule's width (18 nets, up to 30.4 um a net) or off met3 and
   met4 (17 nets, up to 10.5 um), one net both (R68). The narrow pieces are
@@ -213,12 +208,13 @@ allows it (R68).
   the ECO stage's trunk width step brought it to 36 (R68). Because this
   check fails, `make signoff` exits with status 2 after the sign-off
   command's SIGNOFF PASS.
-- Global-route overflow (signoff/pending): 17 gcell edges (17 tracks) on
-  the present flow's layout (R119, R121), after last spreading rounds that keep
-  their best round and leave the cells of late paths in place; routing
-  the nets over the edges left again reached 9 but its layout failed the
-  clock-pin slew at tt_025C_1v80 (R144, R145), and fewer rail stacks in the
-  area band reached 2 but left the ECO stage's clock balance unsettled
+- Global-route overflow (signoff/pending): 9 gcell edges (9 tracks) on
+  the present flow's layout (R152), seven of them at the east end of the
+  area band, after last spreading rounds that keep their best round and
+  leave the cells of late paths in place, and routing the nets over the
+  edges left again after each round (17 without that, R119, R121); fewer
+  rail stacks in the area band reached 2 but left the ECO stage's clock
+  balance unsettled
   (R126 to R141, runs/r122_band_rail_feeds.rst); 10 without
   that slack rule, at 0.8 ns of setup, which the ECO stage then missed
   (R107, R115); on seeds 8 and 9 the rounds halve the count but cost setup
@@ -274,10 +270,12 @@ allows it (R68).
 - The ECO stage's clock balance settles on R42's layout in four rounds but
   raised the latest arrivals round after round on R48's (a probe's finding,
   runs R43 to R49): a changed placement may need a different balance.
-- The ECO stage mends clock-net transition at ss_100C_1v60 only, against
-  its own 0.48 ns target; sign-off also holds register clock pins to 150 ps
-  at tt_025C_1v80, which R144's layout missed on 4 pins by 1.5 ps (R145)
-  while R121's and R68's pass (143.97 ps on R68).
+- The ECO stage mends the clock-pin edge at tt_025C_1v80 after its rounds,
+  as a trial: where the trial fails a check it is taken back and the edge
+  stays over (sign-off reads it), since mending it within the rounds kept
+  the clock balance from settling (R147). Its 145 ps bound rests on one
+  pin's comparison of the flow's nominal extraction with sign-off's (156.1
+  against 151.5 ps on R144's layout).
 - The relays and the balance that follows them add about 0.2 ns to the
   latest clock branches: insertion margin is 0.220 ns, where R25 had 0.306
   ns.
