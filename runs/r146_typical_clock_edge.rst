@@ -1,5 +1,5 @@
 ==========================================================================
-R146 to R153: the clock-pin edge at the typical corner, routing again kept
+R146 to R155: the clock-pin edge at the typical corner, routing again kept
 ==========================================================================
 
 Routing the nets over the edges left again after each last spreading
@@ -164,6 +164,42 @@ The lock line reads "there is no ../shared/lock, so nothing was compared",
 since the clone lies outside the project's folder; ``signoff lock`` in the
 project folder passes.
 
+R154 and R155: fewer rail feeds with the present ECO stage
+==========================================================
+
+Fewer rail via stacks in the area band ended the global route stage at 2
+edges on R121's tree, but the ECO stage's clock balance did not settle on
+such layouts (R131, runs/r122_band_rail_feeds.rst). R154 repeats R131's
+variant (the rails fed at every fourth met4 strap of their net in the
+band, at the global route stage) on R152's tree with the present flow,
+then runs detailed routing and the ECO stage in its own folder, THREADS=4.
+The global route ends at 2 edges (round 17); detailed routing is clean;
+the ECO stage's rounds end as R131's did, with the clk arrivals at 2.933
+to 3.695 ns, hold -0.005 ns at ff_n40C_1v95, and the clock-pin edge trial
+taken back (its rounds raised the latest arrival to 3.787 ns). The
+routed balance itself raises the latest arrival on its own estimate:
+
+=====  ============================  ==================================
+Round  Arrivals before the balance   Arrivals after it, before routing
+=====  ============================  ==================================
+2      2.411 to 3.289 ns             2.693 to 3.263 ns
+3      2.710 to 3.330 ns             2.726 to 3.322 ns
+4      2.725 to 3.338 ns             2.760 to 3.413 ns
+5      2.745 to 3.437 ns             2.845 to 3.506 ns
+6      2.851 to 3.506 ns             2.933 to 3.661 ns
+=====  ============================  ==================================
+
+R155 runs the ECO stage alone on R154's routed database with every region
+or leaf delay cell of the balance judged against the latest arrival at
+its siblings' sinks too (a delay cell changes the load on its driver's
+net). Every count and arrival through round 5 is R154's, so the delay
+cells' siblings do not raise the latest; the run was stopped in round 6.
+What is left to look at are the balance's steps that make cells above the
+latest leaves, and the latest leaves, faster: each is judged by its own
+leaf's window, and a larger cell loads its driver's net, which slows its
+siblings. This is a finding of reasoning, not yet of a probe. The rail
+feeds stay as they are.
+
 Findings
 ========
 
@@ -180,3 +216,6 @@ Findings
 - Mending the edge inside the rounds keeps the clock balance from
   settling (R147), which is why the step comes after them. The 145 ps
   bound rests on the comparison of one pin's extraction with sign-off's.
+- On the 2-edge layout of fewer rail feeds the ECO stage's routed balance
+  raises the latest arrival round after round on its own estimate (R154);
+  judging its delay cells on their siblings changes nothing (R155).

@@ -152,3 +152,5 @@ R150,2026-12-25,4711739,eco,83276,1084290,,,,9,0,"make gds with an empty HOME on
 R151,2026-12-25,4711739,record,83276,1084290,0.277,0.0,0.061,9,0,"signoff run --record on R150's layout: SIGNOFF PASS, 28 checks, clocks 16 of 16 (clock-pin slew at tt_025C_1v80 within 150 ps), figures written to runs/signoff.csv; 31 min"
 R152,2026-12-25,6b4d1ba,signoff,83276,1084290,0.277,0.0,0.061,9,0,"clean make signoff with an empty build folder and an empty HOME: global route 47 to 9 edges (9 tracks, round 25), SIGNOFF PASS with 29 checks, the record 17 of 17; own checks: insertion 3.261 ns, skew 0.534 ns, transition 0.463 ns, scan shift, four-state and 28 floorplan targets pass, trunk wiring 59 of 792 fails (make exits 2); 51 min"
 R153,2026-12-25,6b4d1ba,release,83276,1084290,0.277,0.0,0.061,9,0,"signoff run --release on R152's layout and build: SIGNOFF PASS, 29 checks, record 17 of 17; 33 min"
+R154,2026-12-25,0f9a40e + rail feeds,eco,,,0.000,0.0,-0.005,2,0,"global route, detailed route and ECO stages on R152's tree with the area band's rails fed at every fourth met4 strap (as R131): global route 2 edges (round 17); the ECO stage's rounds end as R131's, clk 2.933 to 3.695 ns, hold -0.005 ns at ff_n40C_1v95, and the clock-pin edge trial is taken back (2 leaves over 145 ps); the routed balance raises the latest arrival on its own estimate in rounds 4 to 6 (3.338 to 3.413, 3.437 to 3.506, 3.506 to 3.661 ns); not kept"
+R155,2026-12-25,0f9a40e + rail feeds + sibling guard,eco,,,,,,2,0,"ECO stage alone on R154's routed database with each region or leaf delay cell of the routed balance judged on the arrivals of its siblings too: the same cells, arrivals and latest arrivals as R154 through round 5, so the delay cells' siblings are not what raises the latest; stopped in round 6"
