@@ -1,5 +1,5 @@
 ==========================================================================
-R146 to R155: the clock-pin edge at the typical corner, routing again kept
+R146 to R156: the clock-pin edge at the typical corner, routing again kept
 ==========================================================================
 
 Routing the nets over the edges left again after each last spreading
@@ -194,11 +194,14 @@ or leaf delay cell of the balance judged against the latest arrival at
 its siblings' sinks too (a delay cell changes the load on its driver's
 net). Every count and arrival through round 5 is R154's, so the delay
 cells' siblings do not raise the latest; the run was stopped in round 6.
-What is left to look at are the balance's steps that make cells above the
-latest leaves, and the latest leaves, faster: each is judged by its own
-leaf's window, and a larger cell loads its driver's net, which slows its
-siblings. This is a finding of reasoning, not yet of a probe. The rail
-feeds stay as they are.
+R156 runs it again with the balance's steps that make the latest leaves
+and the cells above them faster left out: the latest arrival still rises
+within the balance (round 3: 3.330 to 3.462 ns on its own estimate, with
+34 regions and 24 leaves delayed), and the six rounds end at 3.054 to
+3.659 ns. The rise therefore comes with the balance's
+slowing and delay steps, each of which is judged on arrivals read right
+after it, while the latest is read once all are made; which change moves
+the latest sinks is not yet found. The rail feeds stay as they are.
 
 Findings
 ========
@@ -218,4 +221,6 @@ Findings
   bound rests on the comparison of one pin's extraction with sign-off's.
 - On the 2-edge layout of fewer rail feeds the ECO stage's routed balance
   raises the latest arrival round after round on its own estimate (R154);
-  judging its delay cells on their siblings changes nothing (R155).
+  judging its delay cells on their siblings changes nothing (R155), nor
+  does leaving out its faster steps (R156). Finding the step that moves
+  the latest sinks is the next step towards that layout.

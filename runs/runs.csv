@@ -154,3 +154,4 @@ R152,2026-12-25,6b4d1ba,signoff,83276,1084290,0.277,0.0,0.061,9,0,"clean make si
 R153,2026-12-25,6b4d1ba,release,83276,1084290,0.277,0.0,0.061,9,0,"signoff run --release on R152's layout and build: SIGNOFF PASS, 29 checks, record 17 of 17; 33 min"
 R154,2026-12-25,0f9a40e + rail feeds,eco,,,0.000,0.0,-0.005,2,0,"global route, detailed route and ECO stages on R152's tree with the area band's rails fed at every fourth met4 strap (as R131): global route 2 edges (round 17); the ECO stage's rounds end as R131's, clk 2.933 to 3.695 ns, hold -0.005 ns at ff_n40C_1v95, and the clock-pin edge trial is taken back (2 leaves over 145 ps); the routed balance raises the latest arrival on its own estimate in rounds 4 to 6 (3.338 to 3.413, 3.437 to 3.506, 3.506 to 3.661 ns); not kept"
 R155,2026-12-25,0f9a40e + rail feeds + sibling guard,eco,,,,,,2,0,"ECO stage alone on R154's routed database with each region or leaf delay cell of the routed balance judged on the arrivals of its siblings too: the same cells, arrivals and latest arrivals as R154 through round 5, so the delay cells' siblings are not what raises the latest; stopped in round 6"
+R156,2026-12-25,0f9a40e + rail feeds + no faster steps,eco,,,,,,2,0,"ECO stage alone on R154's routed database with the routed balance's faster steps (late leaves and the cells above them) left out: the latest arrival still rises within the balance (round 3: 3.330 to 3.462 ns on its own estimate, 34 regions and 24 leaves delayed), and six rounds end at clk 3.054 to 3.659 ns; stopped in the edge round"

@@ -216,7 +216,7 @@ allows it (R68).
   rail stacks in the area band reached 2, but on those layouts the ECO
   stage's routed clock balance raises the latest arrival round after round
   on its own estimate and does not settle
-  (R126 to R141, runs/r122_band_rail_feeds.rst; R154 and R155 on the
+  (R126 to R141, runs/r122_band_rail_feeds.rst; R154 to R156 on the
   present flow, runs/r146_typical_clock_edge.rst); 10 without
   that slack rule, at 0.8 ns of setup, which the ECO stage then missed
   (R107, R115); on seeds 8 and 9 the rounds halve the count but cost setup
