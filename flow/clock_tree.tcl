@@ -811,10 +811,15 @@ proc ct_balance_routed {} {
     # Regions whose sinks stay early get a delay cell in front, the slowest
     # that keeps their sinks within the latest
     set arrivals [ct_sink_arrivals]
+    # A leaf's region is the cell above it, past the leaf's own delay cell
+    # where an earlier round gave it one: else the region's trial would not
+    # read that leaf's sinks
     set regions [dict create]
     dict for {name item} $arrivals {
         set leaf [$::ct_block findInst [lindex $item 1]]
-        dict lappend regions [ct_driver_of $leaf] $name
+        set region [ct_driver_of $leaf]
+        while {[regexp {_delay(_[0-9]+)?$} $region]} { set region [ct_driver_of [$::ct_block findInst $region]] }
+        dict lappend regions $region $name
     }
     set delayed 0
     dict for {region sinks} $regions {
