@@ -54,10 +54,11 @@ R97-R120  Sparser met4 straps; last spreading rounds at the end of the
 R122-R145 The nets over the edges left routed again after each last
           spreading round, and fewer rail feeds in the area band (neither
           kept); the release run on R121's layout (R143)
-R146-R156 The clock-pin edge at the typical corner in the ECO stage, and
+R146-R160 The clock-pin edge at the typical corner in the ECO stage, and
           routing again kept; the record (R151), make signoff (R152) and
           the release run (R153) of the present flow; fewer rail feeds
-          with the present ECO stage (R154 to R156, not kept)
+          with the present ECO stage (R154 to R156), the routed balance's
+          region of a delayed leaf (R157 to R160)
 ========= ==================================================================
 
 The hand-off timing reports of R68 are excerpted in timing_reports.rst, and

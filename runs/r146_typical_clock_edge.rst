@@ -1,5 +1,5 @@
 ==========================================================================
-R146 to R156: the clock-pin edge at the typical corner, routing again kept
+R146 to R160: the clock-pin edge at the typical corner, routing again kept
 ==========================================================================
 
 Routing the nets over the edges left again after each last spreading
@@ -203,6 +203,48 @@ slowing and delay steps, each of which is judged on arrivals read right
 after it, while the latest is read once all are made; which change moves
 the latest sinks is not yet found. The rail feeds stay as they are.
 
+R157 to R159: the region of a delayed leaf
+===========================================
+
+R157 runs the ECO stage on R154's routed database with a probe in the
+routed balance that lists, once the balance is done, every sink later
+than the latest arrival it balanced to, and the chain of cells above it.
+In round 4 (the third balance) 91 sinks end over 3.316 ns, the latest
+3.413 ns, and every one of the fifteen listed sits behind a gate copy
+that an earlier round gave a delay cell of its own, under a region that
+this round delayed, for example:
+
+.. code-block:: text
+
+   probe: 91 sinks over the latest 3.316 ns after the balance; 0 nets had a delay cell taken out
+   probe: u_property_unit.g_blend\[0\].u_column.product\[8\]$_DFF_P_/CLK 3.413 via
+          u_gate_property.u_cell_copy_86(sky130_fd_sc_hd__sdlclkp_2)<u_gate_property.u_cell_copy_86_delay_net
+          u_gate_property.u_cell_copy_86_delay(sky130_fd_sc_hd__clkbuf_4)<clk_region_154_net
+          clk_region_154(sky130_fd_sc_hd__inv_16)<clk_region_154_delay_net ...
+
+The balance groups the sinks by the cell that drives their leaf, and for
+a leaf with its own delay cell that cell is the delay cell, not the
+region. Such sinks were therefore left out of their region's trial, and
+the region's delay cell, tuned to keep the region's other sinks within
+the latest, made them the latest. Commit 81b8710 finds a leaf's region
+past the leaf's own delay cell.
+
+- R158: the ECO stage alone on R154's routed database (2 edges at global
+  route) with the fix: the rounds settle in four (the balances of rounds
+  3 and 4 delay 10 regions and 9 leaves, then none), and every ECO check
+  passes: clk 2.725 to 3.233 ns, setup +0.004 ns, hold +0.002 ns at
+  ff_n40C_1v95 on the stage's extraction, no leaf over 145 ps at
+  tt_025C_1v80. The project's clock check on its final DEF: insertion
+  3.233 ns, skew 0.507 ns, transition 0.452 ns pass, trunk wiring 45 of
+  715 trunk nets (7 only off met3 and met4, 37 only narrow, 1 both).
+- R159: the ECO stage with the fix on R152's routed database writes a
+  10_eco.def byte for byte R152's: the first balance has no leaf delay
+  cells yet, and on that layout the fix changes none of the later
+  balances' choices.
+- R160: ``make gds THREADS=4`` on a clean clone of commit 81b8710 with an
+  empty HOME writes a final.def byte for byte R152's, so the present
+  commits still build the layout that R152 signed off.
+
 Findings
 ========
 
@@ -220,7 +262,8 @@ Findings
   settling (R147), which is why the step comes after them. The 145 ps
   bound rests on the comparison of one pin's extraction with sign-off's.
 - On the 2-edge layout of fewer rail feeds the ECO stage's routed balance
-  raises the latest arrival round after round on its own estimate (R154);
-  judging its delay cells on their siblings changes nothing (R155), nor
-  does leaving out its faster steps (R156). Finding the step that moves
-  the latest sinks is the next step towards that layout.
+  raised the latest arrival round after round on its own estimate (R154):
+  it left the sinks of leaves with their own delay cell out of their
+  region's trial (R157). With that mended (commit 81b8710) the stage
+  settles there with every check passing (R158), and the present layout
+  is unchanged (R159, R160).

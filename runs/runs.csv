@@ -155,3 +155,7 @@ R153,2026-12-25,6b4d1ba,release,83276,1084290,0.277,0.0,0.061,9,0,"signoff run -
 R154,2026-12-25,0f9a40e + rail feeds,eco,,,0.000,0.0,-0.005,2,0,"global route, detailed route and ECO stages on R152's tree with the area band's rails fed at every fourth met4 strap (as R131): global route 2 edges (round 17); the ECO stage's rounds end as R131's, clk 2.933 to 3.695 ns, hold -0.005 ns at ff_n40C_1v95, and the clock-pin edge trial is taken back (2 leaves over 145 ps); the routed balance raises the latest arrival on its own estimate in rounds 4 to 6 (3.338 to 3.413, 3.437 to 3.506, 3.506 to 3.661 ns); not kept"
 R155,2026-12-25,0f9a40e + rail feeds + sibling guard,eco,,,,,,2,0,"ECO stage alone on R154's routed database with each region or leaf delay cell of the routed balance judged on the arrivals of its siblings too: the same cells, arrivals and latest arrivals as R154 through round 5, so the delay cells' siblings are not what raises the latest; stopped in round 6"
 R156,2026-12-25,0f9a40e + rail feeds + no faster steps,eco,,,,,,2,0,"ECO stage alone on R154's routed database with the routed balance's faster steps (late leaves and the cells above them) left out: the latest arrival still rises within the balance (round 3: 3.330 to 3.462 ns on its own estimate, 34 regions and 24 leaves delayed), and six rounds end at clk 3.054 to 3.659 ns; stopped in the edge round"
+R157,2026-12-25,9061b9c + rail feeds + probe,eco,,,,,,2,0,"ECO stage alone on R154's routed database with a probe in the routed balance: after round 4's balance 91 sinks lie over the latest arrival it balanced to (3.316 ns, up to 3.413 ns), all behind a gate copy that an earlier round gave its own delay cell, under a region delayed in this round: the balance grouped such sinks under the leaf's delay cell, not its region; stopped after round 4"
+R158,2026-12-25,9061b9c + rail feeds + region fix,eco,,,0.004,0.0,0.002,2,0,"ECO stage alone on R154's routed database with a leaf's region found past its own delay cell: the rounds settle in four, every ECO check passes, clk 2.725 to 3.233 ns, 0 leaves over 145 ps at tt_025C_1v80; own clock check: insertion 3.233 ns, skew 0.507 ns, transition 0.452 ns pass, trunk wiring 45 of 715 fails (7 off met3/met4, 37 narrow, 1 both)"
+R159,2026-12-25,9061b9c + region fix,eco,,,0.015,0.0,0.063,9,0,"ECO stage alone with the region fix on R152's routed database: 10_eco.def byte for byte R152's"
+R160,2026-12-25,81b8710,eco,83276,1084290,,,,9,0,"make gds on a clean clone with an empty HOME: final.def byte for byte R152's, so the region fix leaves the present layout as it is; 17 min"

@@ -214,10 +214,13 @@ allows it (R68).
   leave the cells of late paths in place, and routing the nets over the
   edges left again after each round (17 without that, R119, R121); fewer
   rail stacks in the area band reached 2, but on those layouts the ECO
-  stage's routed clock balance raises the latest arrival round after round
-  on its own estimate and does not settle
-  (R126 to R141, runs/r122_band_rail_feeds.rst; R154 to R156 on the
-  present flow, runs/r146_typical_clock_edge.rst); 10 without
+  stage's routed clock balance raised the latest arrival round after round
+  (R126 to R141, runs/r122_band_rail_feeds.rst; R154 to R156): it left the
+  sinks of leaves with their own delay cell out of their region's trial
+  (R157), and with that mended (commit 81b8710, which leaves the present
+  layout as it is, R159 and R160) the ECO stage settles on the 2-edge
+  layout with every check passing (R158, runs/r146_typical_clock_edge.rst),
+  not yet signed off; 10 without
   that slack rule, at 0.8 ns of setup, which the ECO stage then missed
   (R107, R115); on seeds 8 and 9 the rounds halve the count but cost setup
   or end in a take-back that the stage rejects (R117, R118;
