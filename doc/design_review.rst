@@ -129,11 +129,13 @@ the model of the same commit in the CI run named in the README.
        Routing the nets over the edges left again after each round reaches
        9 edges (R144); that layout first failed sign-off's clock-pin slew
        at tt_025C_1v80 (R145), which the ECO stage now mends (R146 to
-       R149), and the present flow (R152, not a release) ends global
-       routing with 9 edges and signs off. Rail stacks thinned in the area
-       band reached 2 edges but left the ECO stage's clock balance
-       unsettled and were not kept (runs R122 to R145). The overflow stays
-       open.
+       R149); that flow ends global routing with 9 edges and signs off
+       (R152). Rail stacks thinned in the area band reached 2 edges but
+       left the ECO stage's clock balance unsettled (runs R122 to R145,
+       R154) until its routed balance was mended (R157, R158); the present
+       flow (R163, not a release) feeds the band's rails at every fourth
+       strap, ends global routing with 2 edges (3 tracks) and signs off.
+       The overflow stays open.
    * - DR-9
      - High
      - u_cam at the south-edge centre overlapped u_area_1 by 165 um in height.

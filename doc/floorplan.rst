@@ -305,13 +305,20 @@ that layout passes the ECO stage, but sign-off then reads four register
 clock pins at 151.5 ps against the 150 ps limit at tt_025C_1v80 (R145),
 so the step was taken back at first. Since the ECO stage mends that edge
 (runs R146 to R149, section Clock tree below), commit 4711739 keeps the
-step, and the present flow ends the global route stage at 9 edges (9
-tracks) on the released seed; its layout signs off (R152,
-runs/r146_typical_clock_edge.rst). Stacks at every fourth or eighth strap in the
+step, and the flow ended the global route stage at 9 edges (9 tracks) on
+the released seed; that layout signs off (R152,
+runs/r146_typical_clock_edge.rst). The ECO stage's routed balance left
+the sinks of leaves with their own delay cell out of their region's
+trial, which is why it did not settle on the layouts of fewer rail feeds
+(R157); with that mended (commit 81b8710) the rails of the area band are
+fed at every fourth met4 strap of their net from commit 299c64c, and the
+present flow ends the global route stage at 2 edges (3 tracks), both in
+the gcell column of a VGND strap at the east end of the band
+(runs/images/r161_congestion.png); its layout signs off (R163). Stacks at every fourth or eighth strap in the
 band (the rails there carry under a microampere per micron) end the stage
-at 2 edges, but on each such layout the ECO stage's clock balance does not
-settle and the insertion delay ends at 3.52 to 3.70 ns, over the 3.5 ns
-limit, so the grid keeps every stack. Thinned at the power grid stage, the
+at 2 edges, but on each such layout the ECO stage's clock balance did not
+settle then and the insertion delay ended at 3.52 to 3.70 ns, over the
+3.5 ns limit, so the grid kept every stack at first. Thinned at the power grid stage, the
 stacks change the placer's routability estimate and with it the whole
 placement (226 edges, R135).
 

@@ -54,15 +54,16 @@ R97-R120  Sparser met4 straps; last spreading rounds at the end of the
 R122-R145 The nets over the edges left routed again after each last
           spreading round, and fewer rail feeds in the area band (neither
           kept); the release run on R121's layout (R143)
-R146-R160 The clock-pin edge at the typical corner in the ECO stage, and
+R146-R163 The clock-pin edge at the typical corner in the ECO stage, and
           routing again kept; the record (R151), make signoff (R152) and
           the release run (R153) of the present flow; fewer rail feeds
           with the present ECO stage (R154 to R156), the routed balance's
-          region of a delayed leaf (R157 to R160)
+          region of a delayed leaf (R157 to R160), and fewer rail feeds
+          signed off (R161 to R163)
 ========= ==================================================================
 
 The hand-off timing reports of R68 are excerpted in timing_reports.rst, and
 the maps of the global route's overflow of R10, R25, R42, R51, R53, R55,
 R56, R58, R59, R62, R65, R69, R71, R73 to R77, R80, R84 to R86, R91,
-R94, R119 and R144 lie in images/, with the picture of R152's routed
-layout (r152_routed.png)
+R94, R119, R144 and R161 lie in images/, with the pictures of R152's and
+R161's routed layouts (r152_routed.png, r161_routed.png)

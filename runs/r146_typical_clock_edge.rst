@@ -1,5 +1,5 @@
 ==========================================================================
-R146 to R160: the clock-pin edge at the typical corner, routing again kept
+R146 to R163: the clock-pin edge at the typical corner, routing again kept
 ==========================================================================
 
 Routing the nets over the edges left again after each last spreading
@@ -245,6 +245,48 @@ past the leaf's own delay cell.
   empty HOME writes a final.def byte for byte R152's, so the present
   commits still build the layout that R152 signed off.
 
+R161 to R163: fewer rail feeds with the mended balance, signed off
+===================================================================
+
+Commit 299c64c feeds the rails of the area band at every fourth met4 strap
+of their net at the global route stage (flow/stage_tools.tcl,
+thin_band_rail_feeds; flow/closing_settings.tcl, band_rail_feed_every), as
+R131 and R154 did. R161: a copy of R152's clone and build, checked out at
+299c64c, where ``make gds THREADS=4`` with an empty HOME redid the stages
+from the clock tree on (their inputs changed), in 15 minutes: the clock
+tree's DEF is byte for byte R152's, the global route ends at 2 edges (3
+tracks, round 17; runs/images/r161_congestion.png), the detailed route is
+byte for byte R154's and the final DEF R158's. ``signoff run --record`` on
+it (R162, 31 minutes) ended SIGNOFF PASS with 28 checks (the record
+not applicable) and wrote setup +0.232 ns, hold +0.007 ns at
+ff_n40C_1v95, 122.79 mW, 70,137 endpoints timed and 15,660 excepted to
+runs/signoff.csv (commit 66abbe2).
+
+``make signoff THREADS=4`` on a clean clone of commit 66abbe2 with an empty
+build folder and an empty HOME (R163, 44 minutes):
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 411 s
+   PASS  routing      6 of 6 items passed, 557 s
+   PASS  lvs          11 of 11 items passed, 1065 s
+   PASS  drc          3 of 3 items passed, 1632 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hydraulic_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS insertion delay clk                3.233 ns, limit 3.50 ns
+   PASS skew clk                           0.507 ns (2.726 to 3.233 ns), limit 0.60 ns
+   PASS clock transition                   0.452 ns worst of 19439 pins, 0 over the 0.50 ns limit, 0 without a transition
+   FAIL trunk wiring                       45 of 715 trunk nets off the rule, 0 not routed
+   SCAN SHIFT PASS: 8 chains
+   FOUR STATE PASS
+   28 passed, 0 failed
+
+make exits 2 on the trunk wiring check alone (45 of 715 trunk nets: 7
+only off met3 and met4, 0.68 to 5.71 um a net; 37 only narrow, 0.93 to
+33.00 um a net; 1 both). The release run was not made on this layout for
+want of time; it ended SIGNOFF PASS on R152's (R153). The routed layout's
+picture is runs/images/r161_routed.png.
+
 Findings
 ========
 
@@ -267,3 +309,7 @@ Findings
   region's trial (R157). With that mended (commit 81b8710) the stage
   settles there with every check passing (R158), and the present layout
   is unchanged (R159, R160).
+- Fewer rail feeds in the area band with the mended balance end global
+  routing at 2 edges (3 tracks) and sign off (R163); the two edges lie in
+  one gcell column at the band's east end, and the trunk wiring check
+  reads 45 of 715 nets.

@@ -159,3 +159,6 @@ R157,2026-12-25,9061b9c + rail feeds + probe,eco,,,,,,2,0,"ECO stage alone on R1
 R158,2026-12-25,9061b9c + rail feeds + region fix,eco,,,0.004,0.0,0.002,2,0,"ECO stage alone on R154's routed database with a leaf's region found past its own delay cell: the rounds settle in four, every ECO check passes, clk 2.725 to 3.233 ns, 0 leaves over 145 ps at tt_025C_1v80; own clock check: insertion 3.233 ns, skew 0.507 ns, transition 0.452 ns pass, trunk wiring 45 of 715 fails (7 off met3/met4, 37 narrow, 1 both)"
 R159,2026-12-25,9061b9c + region fix,eco,,,0.015,0.0,0.063,9,0,"ECO stage alone with the region fix on R152's routed database: 10_eco.def byte for byte R152's"
 R160,2026-12-25,81b8710,eco,83276,1084290,,,,9,0,"make gds on a clean clone with an empty HOME: final.def byte for byte R152's, so the region fix leaves the present layout as it is; 17 min"
+R161,2026-12-25,299c64c,eco,83276,1082800,,,,2,0,"make gds with an empty HOME on a copy of R152's clone and build checked out at 299c64c (rails of the area band fed at every fourth met4 strap), which redid the stages from the clock tree on: 7_cts.def byte for byte R152's, global route 2 edges (3 tracks, round 17), detailed route byte for byte R154's, final.def R158's; 15 min"
+R162,2026-12-25,299c64c,record,83276,1082800,0.232,0.0,0.007,2,0,"signoff run --record on R161's layout: SIGNOFF PASS, 28 checks, figures written to runs/signoff.csv (commit 66abbe2); 31 min"
+R163,2026-12-25,66abbe2,signoff,83276,1082800,0.232,0.0,0.007,2,0,"clean make signoff with an empty build folder and an empty HOME: global route 2 edges (3 tracks), SIGNOFF PASS with 29 checks, the record 17 of 17; own checks: insertion 3.233 ns, skew 0.507 ns, transition 0.452 ns, scan shift, four-state and 28 floorplan targets pass, trunk wiring 45 of 715 fails (make exits 2); 44 min"

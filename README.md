@@ -39,7 +39,7 @@ timing reports and layout picture were built by `make views`, `make
 timing-reports` and `make picture` in the same build (the document
 Hydraulic model engine: integration notes). From commit 09e0d6a the flow
 changes (see The present flow below), so the present commits build run
-R152's layout, not R68's; release 1.3 is rebuilt from its tag. CI (`bash .ci/run`, which runs `make ci`) passed on a clean clone of commit 9c73596 with an empty HOME (10 passed, 0 failed, 8 min); later commits change documents and records only.
+R163's layout, not R68's; release 1.3 is rebuilt from its tag. CI (`bash .ci/run`, which runs `make ci`) passed on a clean clone of commit 37cd50c with an empty HOME (10 passed, 0 failed, 7 min); the commits after it add the global route stage's rail feeds, the record of R162 and documents, none of which CI's steps run.
 
 R68 is the layout of release 1.2 (run R61) with the clock trunk rule's
 width given back: from commit 22be724 the ECO stage re-encodes every trunk
@@ -79,36 +79,43 @@ edges for seed 9 (R84), takes about 225,000 um2 more keep-outs and places
 at 57.4% utilization, against the specification's starting 45% and the
 floorplan check's 55% bound. The released layout is unchanged.
 
-## The present flow: run R152
+## The present flow: run R163
 
-From commit 4711739 the global route stage routes the nets over the gcell
-edges left again after antenna repair and after each last spreading round,
-and from commit b29d0a6 the ECO stage holds the clock edge at every leaf's
-load pins to the specification's 150 ps at tt_025C_1v80, which it now
-times on the kit's nominal extraction: after its rounds, a leaf with a pin
-over 145 ps is made faster in one more round, kept only if every ECO check
-passes after it (runs/r146_typical_clock_edge.rst). On the present
-floorplan and seed the global route stage ends at 9 gcell edges (9 tracks)
-over the adjusted capacity, in place of R68's 47 and R119's 17
-(runs/images/r144_congestion.png shows the same global route).
+From commit 299c64c the global route stage feeds the rails of the band
+between the area memories at every fourth met4 strap of their net only,
+which frees the via stacks' met2 and met3 pads for the band's tracks, and
+from commit 81b8710 the ECO stage's routed balance finds a leaf's region
+past the leaf's own delay cell, without which its rounds did not settle on
+that layout (runs R154 to R158). From commit 4711739 the global route stage
+also routes the nets over the gcell edges left again after antenna repair
+and after each last spreading round, and from commit b29d0a6 the ECO stage
+holds the clock edge at every leaf's load pins to the specification's
+150 ps at tt_025C_1v80, which it times on the kit's nominal extraction
+(runs/r146_typical_clock_edge.rst). On the present floorplan and seed the
+global route stage ends at 2 gcell edges (3 tracks) over the adjusted
+capacity, both in one gcell column at the east end of the area band, in
+place of R68's 47, R119's 17 and R152's 9 (runs/images/r161_congestion.png).
 
-`make signoff` on a clean clone of commit 6b4d1ba, which holds the record
-of this layout, with an empty build folder and an empty HOME (run R152,
-51 min), ends SIGNOFF PASS with 29 checks (the record 17 of 17): setup
-+0.277 ns, hold +0.061 ns at ff_n40C_1v95, power 123.27 mW (an estimate),
-70,136 endpoints timed and 15,658 excepted, the register clock-pin slew at
+`make signoff` on a clean clone of commit 66abbe2, which holds the record
+of this layout, with an empty build folder and an empty HOME (run R163,
+44 min), ends SIGNOFF PASS with 29 checks (the record 17 of 17): setup
++0.232 ns, hold +0.007 ns at ff_n40C_1v95, power 122.79 mW (an estimate),
+70,137 endpoints timed and 15,660 excepted, the register clock-pin slew at
 tt_025C_1v80 within 150 ps, no router violation, no DRC fault, LVS clean.
-Of the project's checks, clk insertion 3.261 ns, skew 0.534 ns, clock-net
-transition 0.463 ns, scan shift, four-state outputs and the 28 floorplan
-and scan targets pass; the trunk wiring check fails on 59 of 792 trunk
-nets (48 of 795 in R119, 36 of 783 in R68), so make exits 2. The record
-came from `signoff run --record` on the same layout built from commit
-4711739 (runs R150 and R151). `signoff run signoff/hydraulic_engine.toml
---release` on the same layout and build (run R153, 33 min) ends SIGNOFF
-PASS with 29 checks (the record 17 of 17). This layout is not a release:
-its global route is better than R68's but its trunk wiring worse, and the
-hand-off views stay those of release 1.3. Its routed layout is pictured in
-runs/images/r152_routed.png.
+Of the project's checks, clk insertion 3.233 ns, skew 0.507 ns, clock-net
+transition 0.452 ns, scan shift, four-state outputs and the 28 floorplan
+and scan targets pass; the trunk wiring check fails on 45 of 715 trunk
+nets (59 of 792 in R152, 36 of 783 in R68), so make exits 2. The record
+came from `signoff run --record` on the same layout (runs R161 and R162).
+`signoff run --release` was not run on this layout; on R152's layout, the
+one before, it ended SIGNOFF PASS with 29 checks (run R153, 33 min). This
+layout is not a release, and the hand-off views stay those of release
+1.3. Its routed layout is pictured in runs/images/r161_routed.png.
+
+R152, the layout before it (9 edges, commit 6b4d1ba), also passed a clean
+`make signoff` with SIGNOFF PASS (29 checks, 51 min) and the release run
+(R153), with setup +0.277 ns, hold +0.061 ns and the trunk wiring check
+failing on 59 of 792 nets.
 
 Before it, from commit ac0ce9e the global route stage ended with up to 40
 more spreading rounds at every gcell edge over capacity, keeping the best
@@ -127,7 +134,7 @@ kept either.
 ## Targets and results
 
 Every figure comes from run R68, the layout of release 1.3, which commit
-22be724 builds; the present flow's run R152 differs as the section above
+22be724 builds; the present flow's run R163 differs as the section above
 says. The
 RTL is frozen at commit e17fe24 (the specification, section RTL freeze), and
 the outline is frozen with it at 1,676 x 2,514 um, die_area_um2 = 4,213,464,
@@ -151,7 +158,7 @@ typical-only views and are estimates.
 | Clock-pin slew at typical | at most 150 ps | 143.97 ps |
 | Clock trunk rule | zero nets off met3/met4 or below double width | 36 of 783 trunk nets with some wire off the rule (own check, **fails**; 63 in R61) |
 | Slew, load, fanout | 0.8 ns data | pass |
-| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks; R68's global route is R42's, counted anew in R43 (**open**); the present flow's R152 ends at 9 edges (9 tracks) with last spreading rounds and routing again; seeds 8 and 9 of the same flow end at 1,313 and 2,578 (R58, R62), and no capacity change of R69 to R96 reached zero for any seed. No net is routed over four times its half-perimeter and 500 um beyond (scripts/route_detours.py) |
+| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks; R68's global route is R42's, counted anew in R43 (**open**); the present flow's R163 ends at 2 edges (3 tracks) with last spreading rounds, routing again and fewer rail feeds in the area band; seeds 8 and 9 of the same flow end at 1,313 and 2,578 (R58, R62), and no capacity change of R69 to R96 reached zero for any seed. No net is routed over four times its half-perimeter and 500 um beyond (scripts/route_detours.py) |
 | Router markers, antenna, DRC | none | none |
 | LVS, gate-level simulation, equivalence, rtl | pass | pass |
 | Power at the workload | | 123.12 mW, an estimate |
@@ -191,9 +198,9 @@ allows it (R68).
 
 ## Open
 
-- Clock trunk rule (signoff/pending): 59 of 792 trunk nets on the present
-  flow's layout (R152: 27 off met3 and met4, 29 narrow, 3 both; 48 of 795
-  on R119's). On
+- Clock trunk rule (signoff/pending): 45 of 715 trunk nets on the present
+  flow's layout (R163: 7 off met3 and met4, 37 narrow, 1 both; 59 of 792
+  on R152's, 48 of 795 on R119's). On
   release 1.3, 36 of 783 trunk nets keep some wire
   below the rule's width (18 nets, up to 30.4 um a net) or off met3 and
   met4 (17 nets, up to 10.5 um), one net both (R68). The narrow pieces are
@@ -208,19 +215,16 @@ allows it (R68).
   the ECO stage's trunk width step brought it to 36 (R68). Because this
   check fails, `make signoff` exits with status 2 after the sign-off
   command's SIGNOFF PASS.
-- Global-route overflow (signoff/pending): 9 gcell edges (9 tracks) on
-  the present flow's layout (R152), seven of them at the east end of the
-  area band, after last spreading rounds that keep their best round and
-  leave the cells of late paths in place, and routing the nets over the
-  edges left again after each round (17 without that, R119, R121); fewer
-  rail stacks in the area band reached 2, but on those layouts the ECO
-  stage's routed clock balance raised the latest arrival round after round
-  (R126 to R141, runs/r122_band_rail_feeds.rst; R154 to R156): it left the
-  sinks of leaves with their own delay cell out of their region's trial
-  (R157), and with that mended (commit 81b8710, which leaves the present
-  layout as it is, R159 and R160) the ECO stage settles on the 2-edge
-  layout with every check passing (R158, runs/r146_typical_clock_edge.rst),
-  not yet signed off; 10 without
+- Global-route overflow (signoff/pending): 2 gcell edges (3 tracks) on
+  the present flow's layout (R163), both in the gcell column of a VGND
+  strap at the east end of the area band, after last spreading rounds
+  that keep their best round and leave the cells of late paths in place,
+  routing the nets over the edges left again after each round, and rails
+  fed at every fourth strap in the band (9 without the rail feeds, R152;
+  17 without routing again, R119); on the layouts of fewer rail feeds
+  before commit 81b8710 the ECO stage's clock balance did not settle
+  (R126 to R141, runs/r122_band_rail_feeds.rst; R154 to R158,
+  runs/r146_typical_clock_edge.rst); 10 without
   that slack rule, at 0.8 ns of setup, which the ECO stage then missed
   (R107, R115); on seeds 8 and 9 the rounds halve the count but cost setup
   or end in a take-back that the stage rejects (R117, R118;
@@ -281,6 +285,10 @@ allows it (R68).
   the clock balance from settling (R147). Its 145 ps bound rests on one
   pin's comparison of the flow's nominal extraction with sign-off's (156.1
   against 151.5 ps on R144's layout).
+- Hold slack at ff_n40C_1v95 on the present layout is +0.007 ns in
+  sign-off (R162, R163; R152: +0.061 ns): the ECO stage mends hold to zero
+  margin on its own extraction (+0.002 ns there), so a small change of
+  the layout can turn it negative.
 - The relays and the balance that follows them add about 0.2 ns to the
   latest clock branches: insertion margin is 0.220 ns, where R25 had 0.306
   ns.
