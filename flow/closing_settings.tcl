@@ -41,6 +41,12 @@ set clock_build_slew      0.35
 set clock_max_latency     3.5
 set setup_margin          0.0
 set hold_margin           0.10
+# Hold slack at the fast corner that the ECO stage leaves after its rounds
+# (flow/eco.tcl, Hold margin): the rounds mend hold to zero and the routed
+# balance moves clock arrivals after them, which left +0.007 ns at
+# ff_n40C_1v95 in sign-off (R163), and a chip top that times the block flat
+# reads its hold a few picoseconds worse than the block alone
+set eco_hold_margin       0.03
 
 # Slew and load margins of the repairs on routes, in percent, because
 # sign-off's extraction reads slews well above the flow's on the same wires

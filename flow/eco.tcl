@@ -103,7 +103,9 @@ proc eco_round {failing round} {
         ct_repair_setup_by_leaf
         repair_timing -setup -setup_margin 0
     }
-    if {[dict get $failing hold]} { repair_timing -hold -hold_margin 0 }
+    if {[dict get $failing hold]} {
+        repair_timing -hold -hold_margin [expr {[dict exists $failing hold_margin] ? [dict get $failing hold_margin] : 0}]
+    }
 
     # A resized cell may need to move: it is freed for the legaliser
     foreach inst [$block getInsts] {
@@ -237,6 +239,44 @@ proc trial_failures {} {
 }
 
 mend_sink_edges
+
+#------------------------------------------------------------------------------
+# Hold margin
+#------------------------------------------------------------------------------
+# The rounds repair hold to zero, and their routed balance moves clock
+# arrivals after the last hold repair. Where the fast corner's hold slack
+# is under eco_hold_margin, one more round pads the endpoints under it
+# there, with no other repair. The step is a trial, kept only if the hold
+# slack rises and no check of the ECO fails after it.
+proc fast_hold_slack {} {
+    foreach scene [sta::scenes] {
+        if {[$scene name] eq $::fast_corner} { return [expr {[sta::worst_slack_scene $scene min] * 1e9}] }
+    }
+    error "hold margin: no timing scene of $::fast_corner"
+}
+
+proc pad_hold {} {
+    set before [fast_hold_slack]
+    note [format "hold slack at %s: %.3f ns, margin %.3f ns" $::fast_corner $before $::eco_hold_margin]
+    if {$before >= $::eco_hold_margin} return
+    open_layout_trial
+    eco_round [dict create setup 0 hold 1 hold_margin $::eco_hold_margin limits 0 clock 0 transition 0] "hold margin"
+    set after [fast_hold_slack]
+    set failed [trial_failures]
+    if {$failed == 0 && $after > $before} {
+        keep_layout_trial
+        note_timing "after the hold margin, extracted"
+        return
+    }
+    drop_layout_trial
+    note [format "hold margin taken back: %.3f ns at %s, %d failing checks" $after $::fast_corner $failed]
+    foreach corner $::timing_corners {
+        extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
+        write_spef $::pd_dir/10_eco_$corner.spef
+    }
+}
+
+pad_hold
 
 #------------------------------------------------------------------------------
 # Detours
