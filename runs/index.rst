@@ -60,6 +60,11 @@ R146-R163 The clock-pin edge at the typical corner in the ECO stage, and
           with the present ECO stage (R154 to R156), the routed balance's
           region of a delayed leaf (R157 to R160), and fewer rail feeds
           signed off (R161 to R163)
+R164-R175 The last two edges of the global route: rail feeds, the band's
+          height, layer adjustments and the router's rounds; the release
+          run on R163's layout (R175)
+R176-R179 A hold margin at the fast corner in the ECO stage: the layout,
+          its record, make signoff and the release run
 ========= ==================================================================
 
 The hand-off timing reports of R68 are excerpted in timing_reports.rst, and

@@ -184,9 +184,9 @@ clone and build, empty HOME) and ended in 36 minutes:
    SIGNOFF PASS hydraulic_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 with R121's figures (setup +0.269 ns, hold +0.060 ns at ff_n40C_1v95,
-123.27 mW, 70,137 endpoints timed and 15,660 excepted). The lock line
-reads "there is no ../shared/lock, so nothing was compared", since the
-clone lies outside the project's folder; ``signoff lock`` in the project
+123.27 mW, 70,137 endpoints timed and 15,660 excepted). The lock check
+is not applicable there, since the clone lies outside the project's
+folder and finds no locked limits beside it; ``signoff lock`` in the project
 folder passes.
 
 R144 and R145: the flow with routing again

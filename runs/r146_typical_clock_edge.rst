@@ -160,8 +160,8 @@ and build (R153, 33 minutes) ended:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS hydraulic_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-The lock line reads "there is no ../shared/lock, so nothing was compared",
-since the clone lies outside the project's folder; ``signoff lock`` in the
+The lock check is not applicable there, since the clone lies outside the
+project's folder and finds no locked limits beside it; ``signoff lock`` in the
 project folder passes.
 
 R154 and R155: fewer rail feeds with the present ECO stage

@@ -162,3 +162,14 @@ R160,2026-12-25,81b8710,eco,83276,1084290,,,,9,0,"make gds on a clean clone with
 R161,2026-12-25,299c64c,eco,83276,1082800,,,,2,0,"make gds with an empty HOME on a copy of R152's clone and build checked out at 299c64c (rails of the area band fed at every fourth met4 strap), which redid the stages from the clock tree on: 7_cts.def byte for byte R152's, global route 2 edges (3 tracks, round 17), detailed route byte for byte R154's, final.def R158's; 15 min"
 R162,2026-12-25,299c64c,record,83276,1082800,0.232,0.0,0.007,2,0,"signoff run --record on R161's layout: SIGNOFF PASS, 28 checks, figures written to runs/signoff.csv (commit 66abbe2); 31 min"
 R163,2026-12-25,66abbe2,signoff,83276,1082800,0.232,0.0,0.007,2,0,"clean make signoff with an empty build folder and an empty HOME: global route 2 edges (3 tracks), SIGNOFF PASS with 29 checks, the record 17 of 17; own checks: insertion 3.233 ns, skew 0.507 ns, transition 0.452 ns, scan shift, four-state and 28 floorplan targets pass, trunk wiring 45 of 715 fails (make exits 2); 44 min"
+R164,2026-12-25,19662e8 + rail feeds from the open end,global_route,,,0.351,0.0,0.098,6,,"global route stage alone on R163's tree with the area band's rails fed at every fourth met4 strap counted from the band's open (east) end: 98 edges after the first route, 167 after repair, 6 at the end (round 30), four in the band's column x = 407.1 um (the kept VGND strap) and two at the cam memory's north-east corner"
+R165,2026-12-25,19662e8 + rail feeds from the open end,global_route,,,0.230,0.0,0.098,3,,"every fifth strap from the open end: 3 (round 28), two in the band's north halo row, one at the cam memory's corner"
+R166,2026-12-25,19662e8 + rail feeds from the open end,global_route,,,0.354,0.0,0.100,9,,"every eighth strap from the open end: 9 (round 13), two in the band, four at the cam memory's corner, one north of it, two in band N"
+R167,2026-12-25,19662e8 + rail feeds in the band's west half,global_route,,,-0.800,-3.762,0.098,245,,"every fourth strap, none in the band's east half: 703 edges after the first route, 245 at the end, in the band's west half and the field north-east of the cam memory; the stage stopped"
+R168,2026-12-25,19662e8 + no rail feeds in the band,global_route,,,0.124,0.0,0.100,7,,"no rail stack in the area band: 7 (round 35), three in the band's column x = 407.1 um (capacity 14 to 16 there), four at the cam memory's corner"
+R169,2026-12-25,19662e8 + u_area_0 south edge on the grid,global_route,,,0.368,0.0,0.100,209,,"flow from the floorplan with u_area_0's south edge 0.8 um below a gcell boundary (558.1 um, band 74.3 um): another placement, 552 edges after the first route, 209 at the end round the cam memory's corner and north of it; the stage stopped"
+R170,2026-12-25,19662e8 + u_area_0 south edge on the grid,global_route,,,0.387,0.0,0.100,3,,"the same with the south edge at 551.2 um (band 67.4 um): 272 after the first route, 3 at the end (round 35), two in the column of the kept VPWR strap at 480.82 um, one in band N"
+R171,2026-12-25,19662e8 + met1 adjustment 0.25,global_route,,,0.357,0.0,0.101,52,,"global route stage alone with the met1 layer adjustment at 0.25 (0.30): 490 after the first route, 52 at the end round the cam memory's corner and north of it"
+R172,2026-12-25,19662e8 + met3 adjustment 0,global_route,,,-0.220,-0.317,0.097,58,,"met3 layer adjustment 0 (0.10): 557 after the first route, 58 at the end round the cam memory's corner and north of it"
+R173,2026-12-25,19662e8 + congestion iterations,global_route,,,,,,155,,"the first global route with -congestion_iterations 50 and 100 given: the router ends its rounds after 13, as in R163, with the same 155 edges; stopped after the first route"
+R174,2026-12-25,19662e8 + rail feeds away from the open end,global_route,,,0.275,0.0,0.101,7,,"every fourth strap from the west end, none within one interval (four straps) of the band's open end: 7 (round 11), four in the band's columns x = 365.7 and 379.5 um, two at the cam memory's corner, one at the south-east corner of u_density_odd"
