@@ -133,9 +133,11 @@ the model of the same commit in the CI run named in the README.
        (R152). Rail stacks thinned in the area band reached 2 edges but
        left the ECO stage's clock balance unsettled (runs R122 to R145,
        R154) until its routed balance was mended (R157, R158); the present
-       flow (R163, not a release) feeds the band's rails at every fourth
-       strap, ends global routing with 2 edges (3 tracks) and signs off.
-       The overflow stays open.
+       flow (R178, not a release) feeds the band's rails at every fourth
+       strap, ends global routing with 2 edges (3 tracks) and signs off;
+       other rail feeds, the band's height, other layer adjustments and
+       the router's round limit ended at 3 to 245 edges (runs R164 to
+       R174). The overflow stays open.
    * - DR-9
      - High
      - u_cam at the south-edge centre overlapped u_area_1 by 165 um in height.

@@ -314,7 +314,13 @@ trial, which is why it did not settle on the layouts of fewer rail feeds
 fed at every fourth met4 strap of their net from commit 299c64c, and the
 present flow ends the global route stage at 2 edges (3 tracks), both in
 the gcell column of a VGND strap at the east end of the band
-(runs/images/r161_congestion.png); its layout signs off (R163). Stacks at every fourth or eighth strap in the
+(runs/images/r161_congestion.png); its layout signs off (R163, and with
+the ECO stage's hold margin R178). The two edges carry through-traffic with
+no cell left to move within reach; rail feeds counted from the band's open
+end, in its west half only or none, u_area_0's south edge on the gcell
+grid, other met1 and met3 adjustments and the router's round limit ended
+the stage at 3 to 245 edges (runs R164 to R174,
+runs/r164_last_edges.rst). Before that, stacks at every fourth or eighth strap in the
 band (the rails there carry under a microampere per micron) end the stage
 at 2 edges, but on each such layout the ECO stage's clock balance did not
 settle then and the insertion delay ended at 3.52 to 3.70 ns, over the
@@ -393,8 +399,14 @@ faster along its chain in one more round, which up to two rounds follow
 while a check fails, and the step is kept only if every ECO check passes
 after it. The routed balance and the setup repair by leaf slow a leaf only
 while its pins stay within 145 ps there. On the layout of run R150 the step
-speeds up six gate copies that read 145.3 to 159.3 ps (runs R146 to R149). pclk,
-with 99 registers near its port, keeps the tree builder's tree.
+speeds up six gate copies that read 145.3 to 159.3 ps (runs R146 to R149).
+Since the rounds repair hold to zero and their balance and setup repair
+by leaf move clock arrivals after the last hold repair, one more round
+then repairs hold alone where the fast corner's slack is under 0.03 ns,
+kept only if the slack rises and every ECO check passes (from commit
+6b62062; +0.007 ns in sign-off on R163, +0.089 ns on R178,
+runs/r176_hold_margin.rst). pclk, with 99 registers near its port, keeps
+the tree builder's tree.
 
 The levels of the tree on the routed layout of run R68 (the tree of run R42) are counted below,
 by ``python3 scripts/clock_levels.py build/pd/final.def``. Every level but

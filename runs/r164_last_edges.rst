@@ -57,12 +57,11 @@ once no edge is short of real tracks, whatever the limit, and the
 overflow into the reserve is left to the stage's incremental routes,
 spreading and routing again.
 
-An incremental route does not read the capacity again. With the 50
-stack shapes of the VGND strap at 467.25 um in the band taken out of
-R163's database, routing the nets over the edges again leaves 2 edges (3
-tracks) at the same capacity; a full route from there gives 139. Rail
-feeds can therefore be chosen only before the stage's first route, and any
-change there draws another route.
+With the 50 stack shapes of the VGND strap at 467.25 um in the band taken
+out of R163's global route database, routing the nets over the edges
+again leaves 2 edges (3 tracks); a full route from there gives 139. Rail
+feeds taken out at the end of the stage do not clear the two edges, and
+any change before the stage's first route draws another route.
 
 Attempts
 ========

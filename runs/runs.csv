@@ -173,3 +173,8 @@ R171,2026-12-25,19662e8 + met1 adjustment 0.25,global_route,,,0.357,0.0,0.101,52
 R172,2026-12-25,19662e8 + met3 adjustment 0,global_route,,,-0.220,-0.317,0.097,58,,"met3 layer adjustment 0 (0.10): 557 after the first route, 58 at the end round the cam memory's corner and north of it"
 R173,2026-12-25,19662e8 + congestion iterations,global_route,,,,,,155,,"the first global route with -congestion_iterations 50 and 100 given: the router ends its rounds after 13, as in R163, with the same 155 edges; stopped after the first route"
 R174,2026-12-25,19662e8 + rail feeds away from the open end,global_route,,,0.275,0.0,0.101,7,,"every fourth strap from the west end, none within one interval (four straps) of the band's open end: 7 (round 11), four in the band's columns x = 365.7 and 379.5 um, two at the cam memory's corner, one at the south-east corner of u_density_odd"
+R175,2026-12-25,66abbe2,release,83276,1082800,0.232,0.0,0.007,2,0,"signoff run --release on R163's layout in the same clone and build, empty HOME: SIGNOFF PASS with 29 checks, the record 17 of 17; 36 min"
+R176,2026-12-25,6b62062,eco,83276,1084605,0.227,0.0,0.089,2,0,"make gds with an empty HOME on the present build at commit 6b62062 (the ECO stage's hold margin of 0.03 ns at ff_n40C_1v95), which redid the stages from the clock tree on: clock tree, global and detailed route byte for byte R163's; the hold step pads 3 endpoints under the margin and others that meet hold narrowly with 465 hold buffers and takes the stage's hold at ff_n40C_1v95 from +0.002 to +0.089 ns, setup +0.004 ns, clk 2.726 to 3.233 ns, every ECO check passes; own clock check: insertion 3.233 ns, skew 0.507 ns, transition 0.452 ns, trunk wiring 45 of 715 fails; 19 min"
+R177,2026-12-25,6b62062,record,83276,1084605,0.227,0.0,0.089,2,0,"signoff run --record on R176's layout: SIGNOFF PASS, 28 checks, figures written to runs/signoff.csv (commit bb73377); register clock-pin slew at tt_025C_1v80 136.49 ps; 36 min"
+R178,2026-12-25,bb73377,signoff,83276,1084605,0.227,0.0,0.089,2,0,"clean make signoff with an empty build folder and an empty HOME: final.def byte for byte R176's, SIGNOFF PASS with 29 checks, the record 17 of 17; own checks: insertion 3.233 ns, skew 0.507 ns, transition 0.452 ns, scan shift, four-state and 28 floorplan targets pass, trunk wiring 45 of 715 fails (make exits 2); 60 min"
+R179,2026-12-25,bb73377,release,83276,1084605,0.227,0.0,0.089,2,0,"signoff run --release on R178's layout in the same clone and build, empty HOME: SIGNOFF PASS with 29 checks, the record 17 of 17; 36 min"

@@ -39,7 +39,7 @@ timing reports and layout picture were built by `make views`, `make
 timing-reports` and `make picture` in the same build (the document
 Hydraulic model engine: integration notes). From commit 09e0d6a the flow
 changes (see The present flow below), so the present commits build run
-R163's layout, not R68's; release 1.3 is rebuilt from its tag. CI (`bash .ci/run`, which runs `make ci`) passed on a clean clone of commit 37cd50c with an empty HOME (10 passed, 0 failed, 7 min); the commits after it add the global route stage's rail feeds, the record of R162 and documents, none of which CI's steps run.
+R178's layout, not R68's; release 1.3 is rebuilt from its tag. CI (`bash .ci/run`, which runs `make ci`) passed on a clean clone of commit 8c66935, which holds the ECO stage's hold margin, with an empty HOME (10 passed, 0 failed, 9 min); the commits after it change documents only.
 
 R68 is the layout of release 1.2 (run R61) with the clock trunk rule's
 width given back: from commit 22be724 the ECO stage re-encodes every trunk
@@ -79,40 +79,57 @@ edges for seed 9 (R84), takes about 225,000 um2 more keep-outs and places
 at 57.4% utilization, against the specification's starting 45% and the
 floorplan check's 55% bound. The released layout is unchanged.
 
-## The present flow: run R163
+## The present flow: run R178
 
-From commit 299c64c the global route stage feeds the rails of the band
-between the area memories at every fourth met4 strap of their net only,
-which frees the via stacks' met2 and met3 pads for the band's tracks, and
-from commit 81b8710 the ECO stage's routed balance finds a leaf's region
-past the leaf's own delay cell, without which its rounds did not settle on
-that layout (runs R154 to R158). From commit 4711739 the global route stage
-also routes the nets over the gcell edges left again after antenna repair
-and after each last spreading round, and from commit b29d0a6 the ECO stage
-holds the clock edge at every leaf's load pins to the specification's
-150 ps at tt_025C_1v80, which it times on the kit's nominal extraction
+From commit 6b62062 the ECO stage ends with a hold step at the fast
+corner: where the hold slack at ff_n40C_1v95 on its own extraction is
+under 0.03 ns after its rounds, one more round repairs hold with that
+margin alone, as a trial kept only if the slack rises and no ECO check
+fails (runs/r176_hold_margin.rst). The rounds repair hold to zero, and on
+R163's layout the setup repair by leaf of a later round took the margin
+to +0.002 ns there (+0.007 ns in sign-off). From commit 299c64c the global
+route stage feeds the rails of the band between the area memories at
+every fourth met4 strap of their net only, which frees the via stacks'
+met2 and met3 pads for the band's tracks, and from commit 81b8710 the ECO
+stage's routed balance finds a leaf's region past the leaf's own delay
+cell, without which its rounds did not settle on that layout (runs R154
+to R158). From commit 4711739 the global route stage also routes the nets
+over the gcell edges left again after antenna repair and after each last
+spreading round, and from commit b29d0a6 the ECO stage holds the clock
+edge at every leaf's load pins to the specification's 150 ps at
+tt_025C_1v80, which it times on the kit's nominal extraction
 (runs/r146_typical_clock_edge.rst). On the present floorplan and seed the
 global route stage ends at 2 gcell edges (3 tracks) over the adjusted
 capacity, both in one gcell column at the east end of the area band, in
 place of R68's 47, R119's 17 and R152's 9 (runs/images/r161_congestion.png).
+Runs R164 to R174 read those two edges and tried other rail feeds, the
+band's height, other layer adjustments and the router's round limit
+(runs/r164_last_edges.rst): 3 to 245 edges, none below 2.
 
-`make signoff` on a clean clone of commit 66abbe2, which holds the record
-of this layout, with an empty build folder and an empty HOME (run R163,
-44 min), ends SIGNOFF PASS with 29 checks (the record 17 of 17): setup
-+0.232 ns, hold +0.007 ns at ff_n40C_1v95, power 122.79 mW (an estimate),
+`make signoff` on a clean clone of commit bb73377, which holds the record
+of this layout, with an empty build folder and an empty HOME (run R178,
+60 min), ends SIGNOFF PASS with 29 checks (the record 17 of 17): setup
++0.227 ns, hold +0.089 ns at ff_n40C_1v95, power 122.82 mW (an estimate),
 70,137 endpoints timed and 15,660 excepted, the register clock-pin slew at
-tt_025C_1v80 within 150 ps, no router violation, no DRC fault, LVS clean.
-Of the project's checks, clk insertion 3.233 ns, skew 0.507 ns, clock-net
-transition 0.452 ns, scan shift, four-state outputs and the 28 floorplan
-and scan targets pass; the trunk wiring check fails on 45 of 715 trunk
-nets (59 of 792 in R152, 36 of 783 in R68), so make exits 2. The record
-came from `signoff run --record` on the same layout (runs R161 and R162).
-`signoff run --release` was not run on this layout; on R152's layout, the
-one before, it ended SIGNOFF PASS with 29 checks (run R153, 33 min). This
-layout is not a release, and the hand-off views stay those of release
-1.3. Its routed layout is pictured in runs/images/r161_routed.png.
+tt_025C_1v80 136.49 ps, no router violation, no DRC fault, LVS clean. Of
+the project's checks, clk insertion 3.233 ns (0.267 ns of margin), skew
+0.507 ns, clock-net transition 0.452 ns, scan shift, four-state outputs
+and the 28 floorplan and scan targets pass; the trunk wiring check fails on
+45 of 715 trunk nets, as on R163 (36 of 783 in R68), so make exits 2. The
+record came from `signoff run --record` on the same layout, built
+incrementally (runs R176 and R177); the clean build's final.def is byte for
+byte R176's. `signoff run signoff/hydraulic_engine.toml --release` on the
+same layout and build (run R179, 36 min) ends SIGNOFF PASS with 29 checks. This layout is not a
+release, and the hand-off views stay those of release 1.3. Its routed
+layout differs from R163's (runs/images/r161_routed.png) by the hold
+buffers and the 892 nets routed again with them.
 
-R152, the layout before it (9 edges, commit 6b4d1ba), also passed a clean
+R163, the layout before it (commit 66abbe2), passed a clean `make
+signoff` with SIGNOFF PASS (29 checks, 44 min) and the release run (R175,
+29 checks, 36 min), with setup +0.232 ns, hold +0.007 ns at ff_n40C_1v95
+and the trunk wiring check failing on 45 of 715 nets.
+
+R152, the layout before R163 (9 edges, commit 6b4d1ba), also passed a clean
 `make signoff` with SIGNOFF PASS (29 checks, 51 min) and the release run
 (R153), with setup +0.277 ns, hold +0.061 ns and the trunk wiring check
 failing on 59 of 792 nets.
@@ -133,41 +150,41 @@ kept either.
 
 ## Targets and results
 
-Every figure comes from run R68, the layout of release 1.3, which commit
-22be724 builds; the present flow's run R163 differs as the section above
-says. The
+The third column gives run R68, the layout of release 1.3, which commit
+22be724 builds; the fourth gives run R178, the clean `make signoff` of the
+present flow (section The present flow). The
 RTL is frozen at commit e17fe24 (the specification, section RTL freeze), and
 the outline is frozen with it at 1,676 x 2,514 um, die_area_um2 = 4,213,464,
 which the locked limits hold as a goal. Timing is at ss_100C_1v60 with 5% OCV
 and 4% aging, hold also at ff_n40C_1v95. SRAM timing and power rest on
 typical-only views and are estimates.
 
-| Target | Specification | Measured in R68 |
-|---|---|---|
-| Sign-off | SIGNOFF PASS | make signoff: SIGNOFF PASS, 29 checks |
-| Frame interval, crank_valid held high | at most 80 cycles | 78 cycles |
-| Sub-step loop | at most 40 cycles | 38 cycles |
-| Setup, 80 MHz, both modes | no negative slack | +0.283 ns |
-| Hold at ff_n40C_1v95 | no negative slack | +0.067 ns |
-| Outline | die_area_um2 at most 4,213,464 | 4,213,464 (goal passes) |
-| Cells | planned 83,276 (the specification, section Size) | 83,276; the size check's setting stays the first estimate's 76,000, and its bound of 114,000 passes |
-| Starting utilization | 45% of the free area | 45.0% derived, 49.3% placed |
-| Clock insertion delay | at most 3.5 ns | 3.280 ns (own check) |
-| Clock skew | at most 0.6 ns | 0.538 ns (own check) |
-| Clock-net transition | at most 0.5 ns | 0.456 ns worst of 19,576 clock pins (own check) |
-| Clock-pin slew at typical | at most 150 ps | 143.97 ps |
-| Clock trunk rule | zero nets off met3/met4 or below double width | 36 of 783 trunk nets with some wire off the rule (own check, **fails**; 63 in R61) |
-| Slew, load, fanout | 0.8 ns data | pass |
-| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks; R68's global route is R42's, counted anew in R43 (**open**); the present flow's R163 ends at 2 edges (3 tracks) with last spreading rounds, routing again and fewer rail feeds in the area band; seeds 8 and 9 of the same flow end at 1,313 and 2,578 (R58, R62), and no capacity change of R69 to R96 reached zero for any seed. No net is routed over four times its half-perimeter and 500 um beyond (scripts/route_detours.py) |
-| Router markers, antenna, DRC | none | none |
-| LVS, gate-level simulation, equivalence, rtl | pass | pass |
-| Power at the workload | | 123.12 mW, an estimate |
-| Static IR drop | at most 3% per rail | 0.047%, fed at every met5 pin; an estimate |
-| Scan | eight chains, chain 7 pclk, 0 to 6 within 10% | 1,818 or 1,819 flops on the clk chains, 99 on pclk; shift passes on the routed netlist (own check) |
-| Four-state outputs after reset | none unknown | none unknown on the routed netlist (own check) |
-| Floorplan and scan targets | | 28 of 28 pass on the placed design (own check) |
-| Coverage of the RTL | 90% of lines and branches | 98.7% of lines, 98.1% of branches |
-| Mutants | 85% of all, 70% in control | 86.7% of all, 85.0% in control |
+| Target | Specification | Measured in R68 | Present flow, R178 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | make signoff: SIGNOFF PASS, 29 checks | make signoff: SIGNOFF PASS, 29 checks |
+| Frame interval, crank_valid held high | at most 80 cycles | 78 cycles | 78 cycles |
+| Sub-step loop | at most 40 cycles | 38 cycles | 38 cycles |
+| Setup, 80 MHz, both modes | no negative slack | +0.283 ns | +0.227 ns |
+| Hold at ff_n40C_1v95 | no negative slack | +0.067 ns | +0.089 ns |
+| Outline | die_area_um2 at most 4,213,464 | 4,213,464 (goal passes) | 4,213,464 (goal passes) |
+| Cells | planned 83,276 (the specification, section Size) | 83,276; the size check's setting stays the first estimate's 76,000, and its bound of 114,000 passes | 83,276, as R68 |
+| Starting utilization | 45% of the free area | 45.0% derived, 49.3% placed | 45.0% derived, 49.3% placed |
+| Clock insertion delay | at most 3.5 ns | 3.280 ns (own check) | 3.233 ns (own check) |
+| Clock skew | at most 0.6 ns | 0.538 ns (own check) | 0.507 ns (own check) |
+| Clock-net transition | at most 0.5 ns | 0.456 ns worst of 19,576 clock pins (own check) | 0.452 ns worst of 19,439 clock pins (own check) |
+| Clock-pin slew at typical | at most 150 ps | 143.97 ps | 136.49 ps |
+| Clock trunk rule | zero nets off met3/met4 or below double width | 36 of 783 trunk nets with some wire off the rule (own check, **fails**; 63 in R61) | 45 of 715 trunk nets (own check, **fails**) |
+| Slew, load, fanout | 0.8 ns data | pass | pass |
+| Global-route overflow | none before detailed routing | 47 gcell edges (48 tracks) over the adjusted capacity, none short of tracks; R68's global route is R42's, counted anew in R43 (**open**); the present flow's R163 ends at 2 edges (3 tracks) with last spreading rounds, routing again and fewer rail feeds in the area band; seeds 8 and 9 of the same flow end at 1,313 and 2,578 (R58, R62), and no capacity change of R69 to R96 reached zero for any seed. No net is routed over four times its half-perimeter and 500 um beyond (scripts/route_detours.py) | 2 gcell edges (3 tracks), none short of tracks (**open**; R164 to R174 ended at 3 to 245) |
+| Router markers, antenna, DRC | none | none | none |
+| LVS, gate-level simulation, equivalence, rtl | pass | pass | pass |
+| Power at the workload | | 123.12 mW, an estimate | 122.82 mW, an estimate |
+| Static IR drop | at most 3% per rail | 0.047%, fed at every met5 pin; an estimate | 0.047%, as R68 |
+| Scan | eight chains, chain 7 pclk, 0 to 6 within 10% | 1,818 or 1,819 flops on the clk chains, 99 on pclk; shift passes on the routed netlist (own check) | 1,818 or 1,819 and 99, as R68; shift passes (own check) |
+| Four-state outputs after reset | none unknown | none unknown on the routed netlist (own check) | none unknown (own check) |
+| Floorplan and scan targets | | 28 of 28 pass on the placed design (own check) | 28 of 28 pass (own check) |
+| Coverage of the RTL | 90% of lines and branches | 98.7% of lines, 98.1% of branches | as R68 |
+| Mutants | 85% of all, 70% in control | 86.7% of all, 85.0% in control | as R68 |
 
 ## Status
 
@@ -199,7 +216,7 @@ allows it (R68).
 ## Open
 
 - Clock trunk rule (signoff/pending): 45 of 715 trunk nets on the present
-  flow's layout (R163: 7 off met3 and met4, 37 narrow, 1 both; 59 of 792
+  flow's layout (R178, as R163: 7 off met3 and met4, 37 narrow, 1 both; 59 of 792
   on R152's, 48 of 795 on R119's). On
   release 1.3, 36 of 783 trunk nets keep some wire
   below the rule's width (18 nets, up to 30.4 um a net) or off met3 and
@@ -216,8 +233,14 @@ allows it (R68).
   check fails, `make signoff` exits with status 2 after the sign-off
   command's SIGNOFF PASS.
 - Global-route overflow (signoff/pending): 2 gcell edges (3 tracks) on
-  the present flow's layout (R163), both in the gcell column of a VGND
-  strap at the east end of the area band, after last spreading rounds
+  the present flow's layout (R178, whose global route is R163's), both in
+  the gcell column of a VGND strap at the east end of the area band. They
+  carry through-traffic with no cell left to move near them (runs R164 to
+  R174, runs/r164_last_edges.rst); rail feeds counted from the band's open
+  end, in its west half only or none, u_area_0's south edge on the gcell
+  grid, met1 and met3 adjustments of 0.25 and 0 and the router's round
+  limit ended at 3 to 245 edges, and more capacity routed worse. The 2
+  edges come after last spreading rounds
   that keep their best round and leave the cells of late paths in place,
   routing the nets over the edges left again after each round, and rails
   fed at every fourth strap in the band (9 without the rail feeds, R152;
@@ -285,10 +308,12 @@ allows it (R68).
   the clock balance from settling (R147). Its 145 ps bound rests on one
   pin's comparison of the flow's nominal extraction with sign-off's (156.1
   against 151.5 ps on R144's layout).
-- Hold slack at ff_n40C_1v95 on the present layout is +0.007 ns in
-  sign-off (R162, R163; R152: +0.061 ns): the ECO stage mends hold to zero
-  margin on its own extraction (+0.002 ns there), so a small change of
-  the layout can turn it negative.
+- Hold margin: from commit 6b62062 the ECO stage leaves at least 0.03 ns
+  of hold slack at ff_n40C_1v95 on its own extraction, with 465 hold
+  buffers on the present layout (+0.089 ns in sign-off, R177 and R178;
+  +0.007 ns on R163). The step is a trial: where it fails an ECO check it
+  is taken back, and the margin is then what the rounds leave, which can
+  be zero.
 - The relays and the balance that follows them add about 0.2 ns to the
   latest clock branches: insertion margin is 0.220 ns, where R25 had 0.306
   ns.
