@@ -83,10 +83,14 @@ crank_ready are both high. Each transfer starts one frame, and carries the
 crank angle, the four injector commands and the metering command for that
 frame. crank_ready is low while rst_n is low, while RUN is clear, and while
 the engine cannot start another frame. It falls at the clk edge at which a
-CONTROL write clears RUN, so no transfer is taken at or after that edge. With crank_valid held high, a transfer
-is taken every 80 cycles or sooner. The crank model may hold crank_valid low
-for any number of cycles. The payload is sampled only in the cycle of the
-transfer.
+CONTROL write clears RUN, so no transfer is taken after that edge. A transfer
+at that edge, where crank_ready is still high, is taken.
+
+With crank_valid held high, a transfer is taken every 80 cycles or sooner for
+an orifice table that meets the closing rule of the frame schedule (section
+Configuration and stretching). Another table lengthens the period by twice
+the excess. The crank model may hold crank_valid low for any number of
+cycles. The payload is sampled only in the cycle of the transfer.
 
 East and south outputs
 ======================
@@ -121,7 +125,8 @@ APB interface
 The slave follows APB4 with wait states. Each access is carried into the clk
 domain and answered from there, so pready rises a few cycles of both clocks
 after penable. pprot is ignored. A refused access sets pslverr with pready and
-has no effect, and a refused read returns 0.
+has no effect, except a memory write that the clk domain had performed before
+rst_n fell (section Resets). A refused read returns 0.
 
 An access is refused in these cases:
 
@@ -152,16 +157,18 @@ Offset           Name                   Contents
 0x0000           ID                     Read only, 0x4352_4801
 0x0004           CONTROL                [0] RUN
 0x0008           STATUS                 See below
-0x000C           FRAME_COUNT            Read only, frames finished since RUN was set
+0x000C           FRAME_COUNT            Read only, [31:0] frames finished since RUN was
+                                        set, wraps at 2^32
 0x0010           LOOP_CYCLES            Read only, [7:0] longest sub-step since RUN was set
 0x0040           NODES                  [3:0] RAIL_NODE, [7:4] PUMP_NODE
 0x0044           P_FLOOR                [23:0] pressure floor, signed
 0x0048           SENSOR_GAIN            [15:0] unsigned
 0x004C           SENSOR_OFFSET          [23:0] pressure, signed
 0x0050           CAM_RATIO              [15:0] cam turns per engine cycle, 12 fraction bits
-0x0054           PUMP_VDEAD             [23:0] pump-chamber volume at top dead centre (VC)
+0x0054           PUMP_VDEAD             [23:0] pump-chamber volume at top dead centre
+                                        (VC), unsigned
 0x0058           PUMP_AREA              [15:0] plunger area, volume per lift count
-0x005C           PUMP_DISP              [23:0] plunger displacement coefficient
+0x005C           PUMP_DISP              [23:0] plunger displacement coefficient, unsigned
 0x0060           VALVE_RATE             [15:0] opening step, [31:16] closing step
 0x0064           NEEDLE_STOP            [22:0] stop position of every needle
 0x0068           NEEDLE_AN              [15:0] nozzle pressure force coefficient
@@ -173,7 +180,8 @@ Offset           Name                   Contents
 0x0100 + 16j     ORIFICE_j              Orifice row j, 4 words, j = 0..17
 0x0300 + 16v     VOLUME_v               Volume row v, 4 words, v = 0..9
 0x0400 + 4b      BOUNDARY_b             [23:0] pressure of node 10 + b, b = 0..5
-0x0500 + 4v      PRESSURE_v             Read only, pressure of volume v, v = 0..9, a table
+0x0500 + 4v      PRESSURE_v             Read only, [23:0] pressure of volume v, signed,
+                                        v = 0..9, a table
 0x1000           BULK_EVEN              512 words, u_bulk_even
 0x1800           BULK_ODD               512 words, u_bulk_odd
 0x2000           DENSITY_EVEN           512 words, u_density_even
@@ -197,6 +205,10 @@ velocity 0, FRAME_COUNT is cleared and the first frame after it has no cam
 speed. Clearing RUN lets a frame in progress finish, and no further transfer
 is taken.
 
+RUN set while a frame of the run before still runs starts the engine when
+that frame ends, also if RUN has been cleared again by then. FRAME_COUNT and
+LOOP_CYCLES are cleared at the write and include that frame.
+
 The STATUS bits are listed below. The sticky bits are cleared by writing 1.
 
 ====== ============== ====== =====================================================
@@ -207,7 +219,7 @@ Bit    Name           Access Set when
 8      ORIFICE_SAT    W1C    A flow or conductance of an orifice was saturated
 9      PRESSURE_SAT   W1C    A volume update or compliance was saturated
 10     FLOOR          W1C    A pressure was raised to P_FLOOR
-11     NEEDLE_SAT     W1C    A needle force, velocity or lift was saturated
+11     NEEDLE_SAT     W1C    A needle force or velocity was saturated
 12     PUMP_SAT       W1C    The pump-chamber volume or its change was saturated
 ====== ============== ====== =====================================================
 
@@ -220,7 +232,8 @@ Each orifice row holds four words. Word 3 is reserved.
 Word   Bits    Field
 ====== ======= ===================================================================
 0      [22:0]  COEF, orifice coefficient, unsigned
-1      [22:0]  DP_LAMINAR, laminar pressure difference, unsigned; 0 is stored as 1
+1      [22:0]  DP_LAMINAR, laminar pressure difference, unsigned, a stored 0 reads
+               and acts as 1
 2      [3:0]   NODE_A, first node
 2      [7:4]   NODE_B, second node; positive flow runs from A to B
 2      [11:8]  LIFT_SOURCE, see below
@@ -275,7 +288,8 @@ CAM              [15:0]     Plunger lift at cam point i, unsigned
 CAM              [31:16]    Plunger lift per cam count at point i, signed, 8 fraction bits
 ================ ========== ===============================================================
 
-The pressure row of a pressure p is p[22:18], so each row spans 128 bar.
+The pressure row of a pressure p is pc[22:18], with pc = p clamped to
+[0, 2^23 - 1], so each row spans 128 bar.
 
 Resets
 ======
@@ -308,8 +322,9 @@ Both             Both of the above.
 After a reset ends, an access that starts in the first pclk cycle is held
 with pready low until both domains are out of reset and the handshake is
 clear, and is then performed normally. The pclk domain samples accesses from
-the third rising edge of pclk after presetn rises. A west transfer is possible as soon as
-RUN has been set again.
+the third rising edge of pclk after presetn rises. If rst_n is still low, the
+access ends as one that starts while rst_n is low, its setup phase sampled at
+that edge. A west transfer is possible as soon as RUN has been set again.
 
 The reset reaches the pclk domain through a synchronizer, so an access near
 an edge of an rst_n pulse has one of the outcomes below. No other outcome
@@ -323,7 +338,9 @@ occurs, and a refused access is never performed after the reset ends.
   cleared by the reset, and a memory write stays.
 - An access that starts while rst_n is low ends with pslverr if the clk
   domain is still seen in reset six pclk cycles after the pclk edge that
-  samples its setup phase, and pready then rises at that sixth edge. One
+  samples its setup phase, and the transfer then ends at the sixth rising
+  edge of pclk after that edge. An access that starts less than three pclk
+  cycles after rst_n falls can instead end as one pending at the fall. One
   that starts less than about 110 ns before rst_n rises can instead be held
   and performed after the release.
 
