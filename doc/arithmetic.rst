@@ -184,9 +184,10 @@ For each volume v, over the enabled orifices:
    p'  = sat(p + dP, 24)                                                      PRESSURE_SAT
    if p' < P_FLOOR:  p' = P_FLOOR                                             FLOOR
 
-This is the implicit step p' = p + (SQ - DV) / (C + SG): the flows of the
-sub-step are taken at the new pressure, linearised by their conductances.
-The sums are exact, so the order of the orifices does not change them.
+This is the implicit step p' = p + (SQ - DV) / (C + SG), in which each volume
+is updated from its own conductances and the state at the start of the
+sub-step. The sums are exact, so the order of the orifices does not change
+them.
 
 Needles and control valves
 --------------------------

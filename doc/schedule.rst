@@ -157,8 +157,9 @@ meets this with orifice j touching no volume above j / 2 + 1.
 
 A table that does not close in 38 cycles still gives exact results. Each
 sub-step then lasts until its last write, and the frame period and latency
-grow by twice the excess. LOOP_CYCLES reports the length of the longest
-sub-step in either case.
+grow by twice the excess. LOOP_CYCLES counts to the last pressure write in
+either case, so a table whose last write comes before cycle 38 reads less
+than 38.
 
 Clock gates
 ===========

@@ -95,10 +95,14 @@ implicit step
 
 in which C = V/K is the compliance, SQ and SG are the sums of the orifice
 flows and conductances of the sub-step, and DV is the volume change of the
-pump chamber. The conductances linearise the flows at the new pressure, so a
-small stiff volume settles without ringing. Below DP_LAMINAR an orifice is
-linear in dp and G is its full slope, above it G is half the slope of the
-square-root law.
+pump chamber. Each volume is updated from its own conductances and the
+state at the start of the sub-step. A volume joined below DP_LAMINAR to a
+much larger volume or a boundary settles without a change of sign. Where the
+conductance G of an orifice exceeds the compliance C of a volume that it
+joins, above DP_LAMINAR or between volumes of similar size, the step
+overshoots and the pressures ring. Below DP_LAMINAR an orifice is linear in
+dp and G is its full slope, above it G is half the slope of the square-root
+law.
 
 An orifice marked ONE_WAY passes no flow from its second node to its first.
 The metering inlet and the delivery valve are one-way, so the pump can hold
@@ -235,12 +239,12 @@ Clocks, resets and modes
 
 The clocks are listed below. clk and pclk are asynchronous.
 
-====== ========== ============== =========== ================================
+====== ========== ============== =========== ============================
 Clock  Port       Function mode  Shift mode  Uncertainty, setup and hold
-====== ========== ============== =========== ================================
+====== ========== ============== =========== ============================
 clk    clk        12.5 ns        50 ns       0.375 ns, 0.05 ns
-pclk   pclk       20 ns          50 ns       0.6 ns (shift 0.375 ns), 0.05 ns
-====== ========== ============== =========== ================================
+pclk   pclk       20 ns          50 ns       0.6 ns, 0.05 ns
+====== ========== ============== =========== ============================
 
 The modes are ``func`` and ``shift``. In shift, scan_en and test_mode are 1
 by case analysis and both clocks run at 20 MHz. Full scan uses eight chains,
