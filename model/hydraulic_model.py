@@ -171,6 +171,8 @@ class Engine:
         self.needle_x = [0] * NEEDLES
         self.needle_v = [0] * NEEDLES
         self.valve_lift = [0] * NEEDLES
+        self.cam_phase = 0
+        self.angle_previous = 0
         self.cam_previous = 0
         self.first_frame = True
         self.outputs = None
@@ -408,7 +410,14 @@ class Engine:
         return signed(self.boundary[n - VOLUMES], 24)
 
     def pump_step(self, angle):
-        cam = ((angle * self.cam_ratio) >> 12) & 0xFFFF
+        # cam phase carried across the wrap of the crank angle
+        if self.first_frame:
+            self.cam_phase = (angle * self.cam_ratio) & 0xFFFFFFF
+        else:
+            advance = (angle - self.angle_previous) & 0xFFFF
+            self.cam_phase = (self.cam_phase + advance * self.cam_ratio) & 0xFFFFFFF
+        self.angle_previous = angle
+        cam = self.cam_phase >> 12
         i = cam >> 8
         f = cam & 0xFF
         j = (i + 1) & 0xFF
@@ -426,8 +435,8 @@ class Engine:
         dv = self._sat((-(self.pump_disp * w)) >> 9, 24, PUMP_SAT)
         self.cam_previous = cam
         self.first_frame = False
-        return {"cam": cam, "i": i, "f": f, "lift": lift, "slope": slope, "dcam": dcam,
-                "VCP": vcp, "W": w, "DV": dv}
+        return {"phase": self.cam_phase, "cam": cam, "i": i, "f": f, "lift": lift, "slope": slope,
+                "dcam": dcam, "VCP": vcp, "W": w, "DV": dv}
 
     def _log(self, base, index):
         if self.read_log is not None:
@@ -732,7 +741,7 @@ VOLUME_KEYS = ("p", "r", "fp", "c", "ft", "VC", "K", "D", "RK", "LK", "C", "YR",
 ORIFICE_KEYS = ("A_node", "B_node", "dp", "ad", "dl", "laminar", "u", "YU", "KU", "H", "L16", "A",
                 "KA", "PQ", "PG", "density_node", "YR", "KR", "QM", "G", "Q", "blocked")
 NEEDLE_KEYS = ("x", "v", "cv", "F", "x_new", "v_new", "cv_new", "seat", "stop")
-PUMP_KEYS = ("cam", "i", "f", "lift", "slope", "dcam", "VCP", "W", "DV")
+PUMP_KEYS = ("phase", "cam", "i", "f", "lift", "slope", "dcam", "VCP", "W", "DV")
 
 
 def print_table(title, label, rows, keys):

@@ -231,6 +231,42 @@ def test_pump_clamps():
     assert engine.status == 0
 
 
+def test_cam_continues_across_the_crank_wrap():
+    engine = model.Engine()
+    engine.cam_ratio = 6144
+    engine.start()
+    angles = [make_cases.CRANK_STEP * k & 0xFFFF for k in range(make_cases.CYCLE_FRAMES + 1)]
+    steps = [engine.pump_step(angle) for angle in angles]
+    assert (steps[1023]["cam"], steps[1024]["cam"]) == (32672, 32768)
+    assert all(step["dcam"] == 96 for step in steps[1:])
+
+    # a whole-number ratio keeps the cam of the absolute angle through the wrap
+    engine.cam_ratio = 3 * 4096
+    engine.first_frame = True
+    for angle in angles[1000:] + angles[:24]:
+        assert engine.pump_step(angle)["cam"] == 3 * angle & 0xFFFF
+
+
+# Delivered to the rail per pump stroke at 64 crank counts a frame
+STROKE_DELIVERY_MM3 = 4.38
+
+
+@pytest.mark.parametrize("ratio", [4096, 6144, 2048])
+def test_delivery_follows_cam_ratio_over_two_cycles(ratio):
+    network = net.base_network()
+    network["cam_ratio"] = ratio
+    count = 2 * make_cases.CYCLE_FRAMES + 1
+    frames = [(make_cases.CRANK_STEP * k & 0xFFFF, 0, 3600) for k in range(count)]
+
+    # frames 0 to 2,048 turn the crank twice, so the cam turns twice the ratio
+    delivered = 0
+    for engine, steps in traced_frames(network, frames):
+        delivered += sum(rec["Q"] for step in steps for rec in step["orifices"] if rec["j"] == 1)
+    turns = 2 * ratio / 4096
+    assert delivered / net.FLOW_PER_MM3 == pytest.approx(turns * STROKE_DELIVERY_MM3, rel=0.01)
+    assert engine.status == 0
+
+
 def test_compliance_clamp_sets_status():
     # den saturates after C in a sub-step, so C is checked on its own here
     engine = model.Engine()
