@@ -69,7 +69,7 @@
       "+test=saturation +case=tests/cases/saturation.hex +seed=8",
       "+test=grid_edges +case=tests/cases/grid_edges.hex +seed=9",
       "+test=stiff +case=tests/cases/stiff.hex +seed=10",
-      "+test=pump_stroke +case=tests/cases/pump_stroke.hex +seed=11",
+      "+test=pump_stroke +case=tests/cases/pump_stroke.hex +seed=11 +case2=tests/cases/cam_wrap_fast.hex +case3=tests/cases/cam_wrap_slow.hex",
       "+test=orifice_modes +case=tests/cases/orifice_modes.hex +seed=12"
     ]
   },

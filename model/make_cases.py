@@ -195,6 +195,29 @@ def pump_stroke():
     return Case("pump_stroke", "one delivery and suction stroke of the pump", network, frames)
 
 
+# Frames of the cam wrap cases before the wrap of the crank angle, then after it
+WRAP_LEAD = 16
+WRAP_FRAMES = 100
+
+
+def cam_wrap(name, ratio, title):
+    network = net.base_network()
+    network["cam_ratio"] = round(ratio * 4096)
+    angles = crank(0x10000 - WRAP_LEAD * CRANK_STEP, CRANK_STEP, WRAP_FRAMES)
+    frames = [(angle, 0, 3600) for angle in angles]
+    return Case(name, title, network, frames)
+
+
+def cam_wrap_fast():
+    return cam_wrap("cam_wrap_fast", 1.5, "CAM_RATIO 1.5, the cam carried across the wrap of "
+                    "the crank angle in mid suction")
+
+
+def cam_wrap_slow():
+    return cam_wrap("cam_wrap_slow", 0.5, "CAM_RATIO 0.5, the cam carried across the wrap of "
+                    "the crank angle in mid suction")
+
+
 def orifice_modes():
     network = net.base_network()
     orifices = network["orifices"]
@@ -233,7 +256,7 @@ def orifice_modes():
 
 def cases():
     return [workload(), contacts(), saturation(), grid_edges(), stiff(), pump_stroke(),
-            orifice_modes()]
+            orifice_modes(), cam_wrap_fast(), cam_wrap_slow()]
 
 
 #------------------------------------------------------------------------------

@@ -225,7 +225,11 @@ module hydraulic_engine_tb;
   int          pressure_base;
   logic [31:0] case_sticky;
 
+  // The buffer is cleared first, because $readmemh leaves the words past the
+  // end of a short file as the previous case of the run wrote them.
   task automatic read_case();
+    for (int word = 0; word < CASE_WORDS; word++)
+      case_data[word] = 'x;
     $readmemh(case_path, case_data);
     if (case_data[0] !== CASE_MAGIC)
       fail($sformatf("case file %s missing or without its magic word", case_path));
@@ -241,6 +245,13 @@ module hydraulic_engine_tb;
       if ($isunknown(case_data[pressure_base + word]))
         fail($sformatf("case file %s ends before its expected pressures", case_path));
     $display("case %s: %0d register writes, %0d frames", case_path, case_writes, case_frames);
+  endtask
+
+  // all frames of the case, or the first N with +frames=N
+  task automatic limit_frames();
+    frame_request = case_frames;
+    if ($value$plusargs("frames=%d", frame_request) && frame_request > case_frames)
+      frame_request = case_frames;
   endtask
 
   function automatic logic [31:0] case_frame_word(input int frame, input int word);
@@ -1204,7 +1215,7 @@ module hydraulic_engine_tb;
     read_only(ADDR_FRAME_COUNT);
     read_word(ADDR_LOOP_CYCLES, value);
     if (session_outputs != session_transfers)
-      fail("frames accepted without outputs");
+      fail($sformatf("frames accepted without outputs, case %s", case_path));
   endtask
 
   task automatic check_final_state();
@@ -1214,13 +1225,13 @@ module hydraulic_engine_tb;
       read_word(ADDR_PRESSURE + 16'(4 * volume), value);
       expected = case_data[pressure_base + volume];
       if (value !== expected)
-        fail($sformatf("PRESSURE_%0d reads %s after the last frame, expected %s", volume, hex32(value),
-                       hex32(expected)));
+        fail($sformatf("PRESSURE_%0d reads %s after the last frame of %s, expected %s", volume, hex32(value),
+                       case_path, hex32(expected)));
     end
     read_word(ADDR_STATUS, value);
     if ((value & STATUS_STICKY) !== case_sticky)
-      fail($sformatf("STATUS sticky bits read %s after the last frame, expected %s",
-                     hex32(value & STATUS_STICKY), hex32(case_sticky)));
+      fail($sformatf("STATUS sticky bits read %s after the last frame of %s, expected %s",
+                     hex32(value & STATUS_STICKY), case_path, hex32(case_sticky)));
   endtask
 
   task automatic check_sticky_clear();
@@ -1374,12 +1385,33 @@ module hydraulic_engine_tb;
 
   // one case from its start, crank_valid held high or with gaps
   task automatic test_case(input int mode);
+    step = {"case ", case_path};
     load_case(1'b0);
     run_frames(mode, frame_request, 1'b1, 1'b1);
     finish_frames();
     if (frame_request == case_frames)
       check_final_state();
     check_sticky_clear();
+    step = "";
+    $display("case %s: %0d frames run", case_path, frame_request);
+  endtask
+
+  // The run's case, then +case2, +case3 and so on in the same way. A later
+  // case loads every register, and reads only memory words that it writes,
+  // so the words left by an earlier case cannot change its frames.
+  task automatic test_cases(input int mode);
+    string path;
+    int    index;
+    test_case(mode);
+    for (index = 2; $value$plusargs($sformatf("case%0d=%%s", index), path); index++) begin
+      case_path = path;
+      read_case();
+      limit_frames();
+      watchdog_ns += 1.0e6 + 4.0e3 * case_frames;
+      test_case(mode);
+    end
+    if ($test$plusargs($sformatf("case%0d=", index + 1)))
+      fail($sformatf("+case%0d given without +case%0d", index + 1, index));
   endtask
 
   // Writes of RUN with crank_valid low. Two writes of CONTROL whose setup
@@ -2088,9 +2120,7 @@ module hydraulic_engine_tb;
              seed, clk_period, PCLK_PERIOD, pclk_phase);
 
     read_case();
-    frame_request = case_frames;
-    if ($value$plusargs("frames=%d", frame_request) && frame_request > case_frames)
-      frame_request = case_frames;
+    limit_frames();
     watchdog_ns = 1.0e6 + 4.0e3 * case_frames;
 
     // clocks
@@ -2120,14 +2150,19 @@ module hydraulic_engine_tb;
     end
     wait_pclk(4);
 
+    // further cases only where the run is a case run
+    if ($test$plusargs("case2=") && (test_name == "apb_tables" || test_name == "reset_core"
+                                     || test_name == "reset_apb" || test_name == "reset_both"))
+      fail($sformatf("run %s takes no further case", test_name));
+
     case (test_name)
-      "backpressure" : test_case(DRIVE_GAPS);
+      "backpressure" : test_cases(DRIVE_GAPS);
       "apb_tables"   : test_apb();
       "reset_core"   : test_core_reset();
       "reset_apb"    : test_apb_reset();
       "reset_both"   : test_reset_sweep();
       default        : if (case_path == {"tests/cases/", test_name, ".hex"})
-                         test_case(DRIVE_HELD);
+                         test_cases(DRIVE_HELD);
                        else
                          fail($sformatf("unknown run %s", test_name));
     endcase

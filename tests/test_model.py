@@ -355,6 +355,17 @@ def test_case_file_matches_generator(name):
     assert engine.status & model.STICKY_MASK == case["status"]
 
 
+@pytest.mark.parametrize("name", [case.name for case in make_cases.cases()])
+def test_case_reads_only_words_it_writes(name):
+    # a bench run that chains cases leaves the earlier case's words in memory
+    case = model.read_case(os.path.join(ROOT, "tests", "cases", name + ".hex"))
+    frames = [(word & 0xFFFF, word >> 28 & 0xF, word >> 16 & 0xFFF)
+              for word, *_ in case["frames"]]
+    read = set()
+    make_cases.replay(case["writes"], frames, read)
+    assert read <= {addr for addr, _ in case["writes"]}
+
+
 def test_workload_loads_every_memory_word():
     case = model.read_case(os.path.join(ROOT, "tests", "cases", "workload.hex"))
     addresses = {addr for addr, _ in case["writes"]}
