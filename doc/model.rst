@@ -229,6 +229,14 @@ travel of a frame, takes PUMP_DISP = 1,024 x PUMP_AREA. The sum of DV over
 the delivery stroke of the pump stroke case matches the fall of VCP within
 0.2 %.
 
+The cam phase is carried from frame to frame (Hydraulic model engine:
+arithmetic, section Pump step), so the cam runs on through the wrap of the
+crank angle at every CAM_RATIO, a whole number or not. At 64 crank counts a
+frame and a metering command of 3,600, the delivery valve passes 8.76, 13.13
+and 4.39 mm^3 over two engine cycles (frames 0 to 2,048) at CAM_RATIO 1.0,
+1.5 and 0.5, which is 4.38 mm^3 a cam turn within 0.2 %. These figures come
+from the model test test_delivery_follows_cam_ratio_over_two_cycles.
+
 The workload and pump stroke cases run the crank at 64 counts a frame, one
 engine cycle and one pump stroke in 1,024 frames, which is about 59 times as
 fast as 2,000 rpm (1.09 counts a frame). The filling of the chamber limits
@@ -339,13 +347,23 @@ orifice_modes   30     248    0x0000   Lift sources 12 to 15, two reports to one
                                        with reverse flow, an orifice between boundaries,
                                        a disabled orifice, laminar limit 0, rail output
                                        and pump node moved, a needle between boundaries
+cam_wrap_fast   100    188    0x0000   CAM_RATIO 1.5, crank from 64,512 through the wrap
+                                       at frame 16, the cam at 32,768 there
+cam_wrap_slow   100    163    0x0000   CAM_RATIO 0.5, crank from 64,512 through the wrap
+                                       at frame 16, the cam at 32,768 there
 =============== ====== ====== ======== ==================================================
 
-The workload, pump_stroke, saturation and orifice_modes cases run the crank
-at 64 counts a frame, as derived in the pump section. The workload covers one
-engine cycle, with the injections of the four cylinders 256 frames apart. The
-contacts and stiff cases run at 2,000 rpm. Every case is deterministic, and
-the workload's metering command comes from a fixed seed.
+The workload, pump_stroke, saturation, orifice_modes and cam wrap cases run
+the crank at 64 counts a frame, as derived in the pump section. The workload
+covers one engine cycle, with the injections of the four cylinders 256 frames
+apart. The contacts and stiff cases run at 2,000 rpm. Every case is
+deterministic, and the workload's metering command comes from a fixed seed.
+
+The cam wrap cases reach the wrap of the crank angle in mid suction, with the
+cam at 32,768 and the chamber at 1.8 bar (cam_wrap_fast) and 4.4 bar
+(cam_wrap_slow). A cam that started again from 0 at the wrap would compress
+the chamber instead, so PRESSURE_1 after the last frame would differ, and in
+cam_wrap_fast the rail as well from frame 88 on.
 
 The fuel law keeps every density word between 2^15 and 2^16, so the density
 exponent KR is 4 in every case but one. The grid_edges case holds column 0 of
@@ -356,7 +374,7 @@ Checks
 ======
 
 ``python3 -m pytest -q tests/test_model.py`` runs the checks below in about
-7 s.
+15 s.
 
 ================================================ ===============================================
 Test                                             Check
@@ -378,11 +396,23 @@ test_resting_needle_reports_one_seat_event       One seat and one stop event of 
 test_status_bit_can_be_provoked                  Each status bit alone from its change
 test_pump_clamps                                 VCP, W and DV clamps with PUMP_SAT, and an
                                                  unclamped step
+test_cam_continues_across_the_crank_wrap         CAM_RATIO 1.5 at 64 counts a frame: cam
+                                                 32,672 in frame 1,023 and 32,768 in frame
+                                                 1,024 at angle 0, dcam 96 in every frame;
+                                                 CAM_RATIO 3 keeps the cam of the absolute
+                                                 angle through the wrap
+test_delivery_follows_cam_ratio_over_two_cycles  Delivery valve flow over frames 0 to 2,048
+                                                 at CAM_RATIO 1.0, 1.5 and 0.5 within 1 % of
+                                                 4.38 mm^3 a cam turn, no status (about
+                                                 1.2 s for each ratio)
 test_compliance_clamp_sets_status                C clamp with PRESSURE_SAT on its own
 test_trace_names_every_intermediate              Trace names
 test_integer_forms_follow_their_meaning          Q, G, C and dP against their real-valued forms
 test_register_access_rules                       Area copies, strobes, refusals, W1C
 test_case_file_matches_generator                 Files equal a fresh generation and replay
+test_case_reads_only_words_it_writes             Every memory word a case reads is written
+                                                 by the case, so a case that follows another
+                                                 in one bench run is not changed by it
 test_workload_loads_every_memory_word            Every memory word written by the workload
 ================================================ ===============================================
 
@@ -418,6 +448,9 @@ Trace name PQ changed                                       trace names
 Area write to copy 0 alone                                  register access, resting needle,
                                                             integer forms, workload rail, case files
 Workload with used memory words only                        workload memory words
+Cam from the absolute crank angle                           cam wrap, delivery at 1.5 and 0.5,
+                                                            reads only its words and case files
+                                                            (both cam wrap cases)
 PQ shift 23 to 22, or dP shift 16 to 15                     integer forms, stiff, provoked bits,
                                                             workload rail, case files
 =========================================================== ==========================================

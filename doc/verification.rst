@@ -87,6 +87,15 @@ Every new RUN reloads the pressures from P_INIT and puts the needles, valves
 and cam at rest, so the frames of a case match from its first frame after any
 RUN, whatever ran before, as long as the configuration is unchanged.
 
+A case run can go on with further case files, given as ``+case2``,
+``+case3`` and so on. Each is read, loaded and run after the previous case
+has passed its final checks, and is checked in the same way. A later case
+writes every parameter register again, but the memory words that it does not
+write keep the previous case's contents. This is harmless because every case
+writes each memory word that the reference model reads for it, which the
+model test test_case_reads_only_words_it_writes holds for every case file.
+The case buffer is cleared before each file is read.
+
 Checks in every run
 ===================
 
@@ -157,8 +166,10 @@ Runs
 
 The twelve runs are listed below with what each drives and checks beyond the
 checks above. Each runs as ``+test=NAME +case=tests/cases/CASE.hex +seed=N``,
-and ends with the line BENCH PASS, or prints BENCH FAIL with the reason and
-stops with $fatal.
+and run pump_stroke adds ``+case2=tests/cases/cam_wrap_fast.hex`` and
+``+case3=tests/cases/cam_wrap_slow.hex``. A run ends with the line BENCH
+PASS, or prints BENCH FAIL with the reason and stops with $fatal. A failure
+within a case names its case file.
 
 .. list-table::
    :header-rows: 1
@@ -245,11 +256,14 @@ stops with $fatal.
      - same name
      - As workload, on the named case. saturation expects every sticky bit
        set, and clamps DV at its positive limit. grid_edges has an odd
-       density exponent (KR = 5) on control 0.
+       density exponent (KR = 5) on control 0. pump_stroke then runs
+       cam_wrap_fast and cam_wrap_slow in the same way, CAM_RATIO 1.5 and
+       0.5 across the wrap of the crank angle.
 
-A run is named by its plusargs. ``+frames=N`` limits a case run to its first
-N frames, and ``+max_failures=N`` lets a run go on past N minus one failures
-for diagnosis (Verilator also needs ``+verilator+error+limit+N``).
+A run is named by its plusargs. ``+frames=N`` limits each case of a case run
+to its first N frames, and ``+max_failures=N`` lets a run go on past N minus
+one failures for diagnosis (Verilator also needs
+``+verilator+error+limit+N``).
 
 Results
 =======
@@ -328,6 +342,15 @@ took 18 s with its build, and the runs 7.0 s: workload 1.00 s, apb_tables
 pump_stroke 0.79 s and orifice_modes 0.05 s. The simulator column and the
 seeds 101 to 110 were not repeated. Run reset_both now starts its sweep later, so its outcome
 counts differ from the table below, which is from the earlier bench.
+
+With the cam wrap cases in run pump_stroke, make bench was run in Verilator
+alone on the RTL of commit e17fe24 and on the same RTL with a pump unit that
+carries the cam phase. On the first, run pump_stroke fails and the other
+eleven pass (section Open failures). On the second, all twelve runs pass.
+The runs together took 10.2 s on a machine busier than the one of the table
+above, and run pump_stroke 1.8 s of it, about 0.4 s more than without its two
+further cases. The simulator column and the seeds 101 to 110 were not
+repeated.
 
 The figures below were printed by run workload, and every other run printed
 the same values.
@@ -420,7 +443,24 @@ reset_core ended with pslverr with every seed tried.
 Open failures
 -------------
 
-No run fails. From random start states of the design's registers (the
+On the RTL of commit e17fe24 (rtl/ unchanged since) run pump_stroke fails
+in its second case, cam_wrap_fast, with the line below. The pump unit of that
+RTL forms the cam from the crank angle of the frame alone, so the cam
+starts again from 0 at the wrap instead of going on from 32,768 as
+Hydraulic model engine: arithmetic, section Pump step, requires.
+
+.. code-block:: text
+
+   BENCH FAIL frame 88 of tests/cases/cam_wrap_fast.hex differs: combustion_rail_pressure
+   got 0x32003a expected 0x320000; sensor_pressure got 0x7739 expected 0x7738;
+
+The other eleven runs pass on that RTL. Run with cam_wrap_slow alone as
+``+case2``, the same RTL fails with PRESSURE_1 at 0x0006c07e after the last
+frame instead of 0x000022d3 (216 bar instead of 4.4 bar). With a pump unit
+that carries the cam phase from frame to frame all twelve runs pass, as
+given under Results.
+
+From random start states of the design's registers (the
 simulator's two-state random start, starts 1 to 10, run workload) five of ten
 starts failed on the RTL of commit 4b7a1eb: the engine took one frame and
 never raised crank_ready again, and in two of them the east outputs kept
@@ -459,6 +499,17 @@ crank_ready high during rst_n                          reset_core           cran
 Case file missing                                      contacts             missing or without its magic word
 Expected sticky bits changed in the case               saturation           sticky bits differ
 ====================================================== ==================== ===========================================
+
+The checks of further cases were seen to fail on the bad plusargs and files
+below, with the built bench and no change to the design.
+
+============================================================= ==================================================
+Bad input                                                     Failure reported
+============================================================= ==================================================
+``+case3`` without ``+case2`` (run stiff)                     +case3 given without +case2
+``+case2`` on run apb_tables                                  run apb_tables takes no further case
+Case file cut within its first frame, as ``+case2``            frame 0 of the file differs, fields named
+============================================================= ==================================================
 
 The reset rules were probed with one wrong expectation at a time in a copy
 of the bench, kept outside the repository and built once. Run reset_both
@@ -563,6 +614,12 @@ The points below are not checked, or are checked loosely, with the reason.
   bench would compare it with. No run makes such a read.
 - The sticky bits are compared only after the last frame of a case and in
   the FLOOR test, because the cases give no expected value per frame.
+- Verilator has no unknown values, so the check that a case file holds its
+  expected pressures never fires there. A file cut short is caught instead by
+  the frame or pressure compare, against the cleared words.
+- A further case relies on the model's memory reads matching the design's. A
+  design that departs from the model may read words that the case does not
+  write, and its failure then depends on the previous case's words.
 - The bench runs from the start state of the simulator. The random-start
   results above were made by the simulator's own option, not by the bench.
 - A PRESSURE read while the engine is not idle must be refused, and a
