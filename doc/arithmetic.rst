@@ -88,7 +88,10 @@ The pump step runs once a frame, before sub-step 0.
 
 .. code-block:: text
 
-   cam   = ((crank_angle x CAM_RATIO) >> 12) mod 2^16
+   phase = (crank_angle x CAM_RATIO) mod 2^28                  first frame after RUN is set
+   phase = (phase + ((crank_angle - angle_previous) mod 2^16)
+            x CAM_RATIO) mod 2^28                               later frames
+   cam   = (phase >> 12) mod 2^16
    i     = cam >> 8,   f = cam mod 256,   j = (i + 1) mod 256
    lift  = L[i] + (((L[j] - L[i]) x f) >> 8)       L = CAM[15:0], unsigned
    slope = V[i] + (((V[j] - V[i]) x f) >> 8)       V = CAM[31:16], signed
@@ -97,9 +100,11 @@ The pump step runs once a frame, before sub-step 0.
    W     = sat(slope x dcam, 24)                                             PUMP_SAT
    DV    = sat((-(PUMP_DISP x W)) >> 9, 24)                                  PUMP_SAT
 
-cam_previous then takes the value of cam. The slope carries 8 fraction
-bits, so W is the plunger travel of the frame in lift counts with 8 fraction
-bits, and DV is half of it in flow units. VCP replaces VC of PUMP_NODE, and DV
+angle_previous then takes the value of crank_angle and cam_previous that of
+cam. The cam phase keeps 12 fraction bits from frame to frame, so the cam
+turns CAM_RATIO times per engine cycle across the wrap of the crank angle.
+The slope carries 8 fraction bits, so W is the plunger travel of the frame in
+lift counts with 8 fraction bits, and DV is half of it in flow units. VCP replaces VC of PUMP_NODE, and DV
 is the volume change of PUMP_NODE in each of the two sub-steps.
 
 Volume properties

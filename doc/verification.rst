@@ -344,13 +344,10 @@ seeds 101 to 110 were not repeated. Run reset_both now starts its sweep later, s
 counts differ from the table below, which is from the earlier bench.
 
 With the cam wrap cases in run pump_stroke, make bench was run in Verilator
-alone on the RTL of commit e17fe24 and on the same RTL with a pump unit that
-carries the cam phase. On the first, run pump_stroke fails and the other
-eleven pass (section Open failures). On the second, all twelve runs pass.
-The runs together took 10.2 s on a machine busier than the one of the table
-above, and run pump_stroke 1.8 s of it, about 0.4 s more than without its two
-further cases. The simulator column and the seeds 101 to 110 were not
-repeated.
+alone on the present RTL, and all twelve runs pass. The runs together took
+10.2 s on a machine busier than the one of the table above, and run
+pump_stroke 1.8 s of it, about 0.4 s more than without its two further
+cases. The simulator column and the seeds 101 to 110 were not repeated.
 
 The figures below were printed by run workload, and every other run printed
 the same values.
@@ -443,24 +440,7 @@ reset_core ended with pslverr with every seed tried.
 Open failures
 -------------
 
-On the RTL of commit e17fe24 (rtl/ unchanged since) run pump_stroke fails
-in its second case, cam_wrap_fast, with the line below. The pump unit of that
-RTL forms the cam from the crank angle of the frame alone, so the cam
-starts again from 0 at the wrap instead of going on from 32,768 as
-Hydraulic model engine: arithmetic, section Pump step, requires.
-
-.. code-block:: text
-
-   BENCH FAIL frame 88 of tests/cases/cam_wrap_fast.hex differs: combustion_rail_pressure
-   got 0x32003a expected 0x320000; sensor_pressure got 0x7739 expected 0x7738;
-
-The other eleven runs pass on that RTL. Run with cam_wrap_slow alone as
-``+case2``, the same RTL fails with PRESSURE_1 at 0x0006c07e after the last
-frame instead of 0x000022d3 (216 bar instead of 4.4 bar). With a pump unit
-that carries the cam phase from frame to frame all twelve runs pass, as
-given under Results.
-
-From random start states of the design's registers (the
+No run fails. From random start states of the design's registers (the
 simulator's two-state random start, starts 1 to 10, run workload) five of ten
 starts failed on the RTL of commit 4b7a1eb: the engine took one frame and
 never raised crank_ready again, and in two of them the east outputs kept

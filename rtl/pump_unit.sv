@@ -52,7 +52,8 @@ module pump_unit (
 
     // One multiply-add serves the whole step, a product in each of cycles 0,
     // 6, 7 and 9:
-    //   0  crank angle x cam ratio
+    //   0  crank angle step x cam ratio + cam phase, or crank angle x cam
+    //      ratio in the first frame
     //   6  cam step x slope
     //   7  plunger area x (65535 - lift)
     //   9  PUMP_DISP x ~W + PUMP_DISP, which is -(PUMP_DISP x W)
@@ -65,17 +66,30 @@ module pump_unit (
     logic signed [15:0] slope;
     logic signed [23:0] travel;
 
+    logic        first_frame;
+    logic [15:0] angle_previous;
+    logic [15:0] angle_step;
+    logic [27:0] phase;
+
+    assign angle_step = crank_angle - angle_previous;
+
     always_comb begin
-        shared_a = {8'd0, crank_angle};
+        shared_a = {8'd0, angle_step};
         shared_b = {8'd0, cam_ratio};
-        shared_addend = '0;
+        shared_addend = {20'd0, phase};
+        if (first_frame) begin
+            shared_a = {8'd0, crank_angle};
+            shared_addend = '0;
+        end
         if (stage[5]) begin
             shared_a = {8'd0, cam_step};
             shared_b = 24'(slope);
+            shared_addend = '0;
         end
         if (stage[6]) begin
             shared_a = {8'd0, pump_area};
             shared_b = {8'd0, ~lift};
+            shared_addend = '0;
         end
         if (stage[8]) begin
             shared_a = pump_disp;
@@ -98,9 +112,20 @@ module pump_unit (
         .product (shared_product)
     );
 
+    // The cam phase has 16 bits of cam angle and 12 fraction bits, and is
+    // carried from frame to frame across the wrap of the crank angle.
     logic [15:0] cam;
 
     assign cam = shared_product[27:12];
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            angle_previous <= crank_angle;
+        end
+        if (stage[1]) begin
+            phase <= shared_product[27:0];
+        end
+    end
 
     //--------------------------------------------------------------------------
     // Cam memory reads
@@ -135,7 +160,6 @@ module pump_unit (
     // Cam speed
     //--------------------------------------------------------------------------
 
-    logic        first_frame;
     logic [15:0] cam_previous;
     logic [7:0]  fraction;
 
