@@ -668,10 +668,12 @@ proc ct_remove_delay {inst cell} {
 # Balance on the routed database
 #------------------------------------------------------------------------------
 # On extracted wires the arrivals spread wider than on placement wires. The
-# ECO stage calls ct_balance_routed: leaves behind the latest sinks are made
-# one step faster while that helps, and leaves whose sinks the clock reaches
-# more than ct_routed_skew before the latest are made slower along their
-# chain, as far as their sinks stay within the latest, their output edge
+# ECO stage calls ct_balance_routed: leaves behind the latest sinks, and the
+# cells above them, are made one step faster while that helps and the net
+# into them stays within ct_routed_transition (Transition on the routed
+# database, below), and leaves whose sinks the clock reaches more than
+# ct_routed_skew before the latest are made slower along their chain, as
+# far as their sinks stay within the latest, their output edge
 # within ct_routed_leaf_slew and their sinks' edge at the typical corner
 # within ct_typical_sink_slew (Clock-pin edge at the typical corner, below).
 # It returns the cells it changed.
@@ -715,6 +717,15 @@ proc ct_leaf_window {leaf arrivals} {
     list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
+# 1 if the net into a tree cell has a pin over ct_routed_transition: a
+# larger cell loads its driver's net, and a hub or root over the limit gets
+# a relay in the next round, which delays the latest sinks behind it
+proc ct_input_net_slow {inst} {
+    set driver [$::ct_block findInst [ct_driver_of $inst]]
+    if {$driver eq "NULL"} { return 0 }
+    return [expr {[ct_net_slew $driver] > $::ct_routed_transition}]
+}
+
 proc ct_balance_routed {} {
     ct_init
     set changed {}
@@ -737,7 +748,7 @@ proc ct_balance_routed {} {
         lassign [ct_leaf_window $leaf $arrivals] - before
         replace_cell $leaf [lindex $chain [expr {$index - 1}]]
         lassign [ct_leaf_window $leaf $arrivals] - after
-        if {$after < $before} {
+        if {$after < $before && ![ct_input_net_slow $inst]} {
             lappend changed $inst
             incr faster
         } else {
@@ -765,7 +776,7 @@ proc ct_balance_routed {} {
                     incr index -1
                     replace_cell $name [lindex $chain $index]
                     lassign [ct_leaf_window $leaf $arrivals] - after
-                    if {$after >= $before} break
+                    if {$after >= $before || [ct_input_net_slow $cell]} break
                     set kept [lindex $chain $index]
                 }
                 replace_cell $name $kept

@@ -39,8 +39,14 @@ set clock_max_skew        0.45
 set clock_sink_slew       0.25
 set clock_build_slew      0.35
 set clock_max_latency     3.5
-set setup_margin          0.0
+# Setup margin of the repairs before routing, in the clock tree and global
+# route stages: the ECO stage's relays and clock balance take up to 0.3 ns
+# of setup slack from the routed database, and a repair to zero left the
+# rounds losing it again each time they routed (runs R181 to R184)
+set setup_margin          0.10
 set hold_margin           0.10
+# Setup margin of the ECO rounds' own repair, for the same reason
+set eco_setup_margin      0.05
 # Hold slack at the fast corner that the ECO stage leaves after its rounds
 # (flow/eco.tcl, Hold margin): the rounds mend hold to zero and the routed
 # balance moves clock arrivals after them, which left +0.007 ns at
@@ -61,10 +67,11 @@ set test_control_ports    {scan_en test_mode}
 #------------------------------------------------------------------------------
 # Routing
 #------------------------------------------------------------------------------
-# The global route may leave a few gcell edges one or two tracks over their
+# The global route may leave gcell edges one or two tracks over their
 # adjusted capacity, inside the met1 and met2 reserve, which detailed routing
-# clears; more than this stops the flow.
-set overflow_edge_limit   200
+# clears (467 and 385 edges, none short of tracks, left no router violation
+# in runs R181 and R185); more than this stops the flow.
+set overflow_edge_limit   500
 # Spreading at the overflow after the first global route: rounds, reach
 # around each gcell over capacity (um), most empty sites on each side of a
 # cell, and how far legalisation may move a cell (um)

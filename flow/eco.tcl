@@ -84,7 +84,7 @@ proc eco_round {failing round} {
     }
 
     # Each kind of repair runs only where its checks fail, and timing repair
-    # without margins, so that cells and wires that pass stay as they are. The
+    # with small margins, so that cells and wires that pass stay as they are. The
     # clk tree's transition (or the clock-pin edge, in the step after the
     # rounds) is mended and the tree balanced first, since their changes move
     # setup and hold.
@@ -101,7 +101,7 @@ proc eco_round {failing round} {
     if {[dict get $failing limits]} { repair_limits -slew_margin $::slew_margin -cap_margin $::cap_margin }
     if {[dict get $failing setup]} {
         ct_repair_setup_by_leaf
-        repair_timing -setup -setup_margin 0
+        repair_timing -setup -setup_margin $::eco_setup_margin
     }
     if {[dict get $failing hold]} {
         repair_timing -hold -hold_margin [expr {[dict exists $failing hold_margin] ? [dict get $failing hold_margin] : 0}]
