@@ -65,10 +65,13 @@ R164-R175 The last two edges of the global route: rail feeds, the band's
           run on R163's layout (R175)
 R176-R179 A hold margin at the fast corner in the ECO stage: the layout,
           its record, make signoff and the release run
+R180-R192 The layout of the pump unit's cam phase: four seeds, setup
+          margins and a transition guard in the routed clock balance, the
+          record and make signoff
 ========= ==================================================================
 
 The hand-off timing reports of R68 are excerpted in timing_reports.rst, and
 the maps of the global route's overflow of R10, R25, R42, R51, R53, R55,
 R56, R58, R59, R62, R65, R69, R71, R73 to R77, R80, R84 to R86, R91,
-R94, R119, R144 and R161 lie in images/, with the pictures of R152's and
+R94, R119, R144, R161 and R186 lie in images/, with the pictures of R152's and
 R161's routed layouts (r152_routed.png, r161_routed.png)

@@ -178,3 +178,12 @@ R176,2026-12-25,6b62062,eco,83276,1084605,0.227,0.0,0.089,2,0,"make gds with an 
 R177,2026-12-25,6b62062,record,83276,1084605,0.227,0.0,0.089,2,0,"signoff run --record on R176's layout: SIGNOFF PASS, 28 checks, figures written to runs/signoff.csv (commit bb73377); register clock-pin slew at tt_025C_1v80 136.49 ps; 36 min"
 R178,2026-12-25,bb73377,signoff,83276,1084605,0.227,0.0,0.089,2,0,"clean make signoff with an empty build folder and an empty HOME: final.def byte for byte R176's, SIGNOFF PASS with 29 checks, the record 17 of 17; own checks: insertion 3.233 ns, skew 0.507 ns, transition 0.452 ns, scan shift, four-state and 28 floorplan targets pass, trunk wiring 45 of 715 fails (make exits 2); 60 min"
 R179,2026-12-25,bb73377,release,83276,1084605,0.227,0.0,0.089,2,0,"signoff run --release on R178's layout in the same clone and build, empty HOME: SIGNOFF PASS with 29 checks, the record 17 of 17; 36 min"
+R180,2026-12-25,71024dc,global_route,83708,,-0.168,-0.795,0.100,467,,"make gds at seed 7 on the netlist of the pump unit's cam phase (83,708 cells, 83,276 before), THREADS=4: the global route stage ends at 467 gcell edges (703 tracks, none short of tracks), over its limit of 200, and stops the flow; the last spreading rounds took 891 to 467 in 31 rounds"
+R181,2026-12-25,71024dc,eco,83708,,-0.061,-0.095,0.064,467,0,"detailed route and ECO stage on R180's global route database, the limit lifted in a folder of its own: no router violation, setup +0.101 ns on the routed database; the ECO rounds do not settle: round 1's 8 relays raise the latest clk arrival from 3.337 to 3.493 ns, setup -0.258/+0.003/-0.131/+0.007/-0.214/-0.061 ns after rounds 1 to 6, clk 3.118 to 3.748 ns at the end, setup, skew and transition fail"
+R182,2026-12-25,71024dc,eco,83708,,-0.311,-4.288,0.047,384,0,"seed 8, the limit lifted: global route 384 edges (463 tracks), setup -0.121 ns routed; ECO stage stopped after round 6 unsettled, clk 3.235 to 3.929 ns"
+R183,2026-12-25,71024dc,detail_route,83708,,-4.429,,,1085,0,"seed 9, the limit lifted: global route 1,085 edges (2,980 tracks), setup -4.429 ns routed; stopped in the ECO stage's round 1"
+R184,2026-12-25,71024dc,eco,83708,,-0.023,-0.061,0.091,565,0,"seed 10, the limit lifted: global route 565 edges (784 tracks), setup -0.102 ns routed; the ECO stage ends unsettled, setup -0.023 ns, clk 2.946 to 3.553 ns (skew 0.607 ns)"
+R185,2026-12-25,71024dc,eco,83708,,0.099,0.0,0.072,385,0,"seed 7 with setup margins of 0.10 ns before routing and 0.05 ns in the ECO rounds, the limit lifted: global route 385 edges (641 tracks), setup +0.195 ns routed; every ECO check passes after round 6, but a relay for clk_hub_14 in round 4 took the latest arrival from 3.480 to 3.768 ns: clk 3.224 to 3.772 ns, over the 3.5 ns insertion target"
+R186,2026-12-25,71024dc,eco,83708,,0.163,0.0,0.065,385,0,"the ECO stage on R185's routed database with the routed balance's transition guard (commit d6bec4b): every ECO check passes but one leaf over the stage's 145 ps at tt_025C_1v80, clk 2.912 to 3.461 ns; own clock check: insertion 3.461 ns, skew 0.549 ns, transition 0.480 ns pass, trunk wiring 79 of 800 fails"
+R187,2026-12-25,71024dc,eco,83708,,0.034,0.0,0.096,42,0,"seed 8 with the setup margins, without the guard: global route 42 edges (76 tracks), setup -0.589 ns routed; the ECO stage ends with skew failing, clk 3.222 to 3.791 ns"
+R188,2026-12-25,71024dc,eco,83708,,-0.274,,,697,0,"seed 10 with the setup margins, without the guard: global route 697 edges (1,006 tracks), setup +0.133 ns routed; stopped in the ECO stage's round 2, setup -0.274 ns after round 1"
