@@ -132,12 +132,14 @@ the model of the same commit in the CI run named in the README.
        R149); that flow ends global routing with 9 edges and signs off
        (R152). Rail stacks thinned in the area band reached 2 edges but
        left the ECO stage's clock balance unsettled (runs R122 to R145,
-       R154) until its routed balance was mended (R157, R158); the present
-       flow (R178, not a release) feeds the band's rails at every fourth
-       strap, ends global routing with 2 edges (3 tracks) and signs off;
-       other rail feeds, the band's height, other layer adjustments and
-       the router's round limit ended at 3 to 245 edges (runs R164 to
-       R174). The overflow stays open.
+       R154) until its routed balance was mended (R157, R158); that flow
+       (R178) feeds the band's rails at every fourth strap, ends global
+       routing with 2 edges (3 tracks) and signs off; other rail feeds,
+       the band's height, other layer adjustments and the router's round
+       limit ended at 3 to 245 edges (runs R164 to R174). On the netlist
+       of the pump unit's cam phase (commit 71024dc) the present flow ends
+       global routing with 385 edges, which detailed routing clears, and
+       signs off (R192). The overflow stays open.
    * - DR-9
      - High
      - u_cam at the south-edge centre overlapped u_area_1 by 165 um in height.

@@ -312,10 +312,16 @@ the sinks of leaves with their own delay cell out of their region's
 trial, which is why it did not settle on the layouts of fewer rail feeds
 (R157); with that mended (commit 81b8710) the rails of the area band are
 fed at every fourth met4 strap of their net from commit 299c64c, and the
-present flow ends the global route stage at 2 edges (3 tracks), both in
-the gcell column of a VGND strap at the east end of the band
-(runs/images/r161_congestion.png); its layout signs off (R163, and with
-the ECO stage's hold margin R178). The two edges carry through-traffic with
+flow ended the global route stage at 2 edges (3 tracks) on the netlist
+before the pump unit's cam phase, both in the gcell column of a VGND strap
+at the east end of the band (runs/images/r161_congestion.png), and its
+layout signed off (R163, R178). On the present netlist (commit 71024dc) the
+stage ends at 385 edges (641 tracks), none short of tracks, in the north
+margin at the mouth of the channel between u_bulk_even and u_bulk_odd, in
+the logic field north-east of the cam memory and at the ends of band N
+(runs/images/r186_congestion.png); detailed routing clears them with no
+violation and the layout signs off (R192, runs/r180_cam_phase_layout.rst).
+On the earlier netlist the two edges carried through-traffic with
 no cell left to move within reach; rail feeds counted from the band's open
 end, in its west half only or none, u_area_0's south edge on the gcell
 grid, other met1 and met3 adjustments and the router's round limit ended
@@ -404,7 +410,7 @@ Since the rounds repair hold to zero and their balance and setup repair
 by leaf move clock arrivals after the last hold repair, one more round
 then repairs hold alone where the fast corner's slack is under 0.03 ns,
 kept only if the slack rises and every ECO check passes (from commit
-6b62062; +0.007 ns in sign-off on R163, +0.089 ns on R178,
+6b62062; +0.007 ns in sign-off on R163, +0.089 ns on R178, +0.063 ns on R192,
 runs/r176_hold_margin.rst). pclk, with 99 registers near its port, keeps
 the tree builder's tree.
 

@@ -215,11 +215,13 @@ The measured cell counts of every run are recorded in the table of runs.
 RTL freeze
 ==========
 
-The RTL is frozen at commit e17fe24, the last commit that changed rtl/; the
-freeze is declared from the layout of run R08. The netlist of the frozen RTL
-holds 83,276 cells (905,107 um² with scan flip-flops), and the outline below
-is derived from it. After the freeze an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit e17fe24, from the layout of run R08. The
+netlist of the frozen RTL holds 83,276 cells (905,107 um² with scan
+flip-flops), and the outline below is derived from it. After the freeze an
+RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit. The one such change is commit 71024dc, which carries the
+cam phase of the pump unit from frame to frame. It is the last commit that
+changed rtl/, and its netlist holds 83,708 cells.
 
 Floorplan
 =========
