@@ -187,3 +187,6 @@ R185,2026-12-25,71024dc,eco,83708,,0.099,0.0,0.072,385,0,"seed 7 with setup marg
 R186,2026-12-25,71024dc,eco,83708,,0.163,0.0,0.065,385,0,"the ECO stage on R185's routed database with the routed balance's transition guard (commit d6bec4b): every ECO check passes but one leaf over the stage's 145 ps at tt_025C_1v80, clk 2.912 to 3.461 ns; own clock check: insertion 3.461 ns, skew 0.549 ns, transition 0.480 ns pass, trunk wiring 79 of 800 fails"
 R187,2026-12-25,71024dc,eco,83708,,0.034,0.0,0.096,42,0,"seed 8 with the setup margins, without the guard: global route 42 edges (76 tracks), setup -0.589 ns routed; the ECO stage ends with skew failing, clk 3.222 to 3.791 ns"
 R188,2026-12-25,71024dc,eco,83708,,-0.274,,,697,0,"seed 10 with the setup margins, without the guard: global route 697 edges (1,006 tracks), setup +0.133 ns routed; stopped in the ECO stage's round 2, setup -0.274 ns after round 1"
+R189,2026-12-25,71024dc,signoff,83708,1099010,0.398,0.0,0.063,385,0,"signoff run on R186's layout in its folder, before the record: every check passes but the record (wire length and excepted endpoints moved with the layout); register clock-pin slew at tt_025C_1v80 145.93 ps; 124.68 mW"
+R190,2026-12-25,71024dc,eco,83708,1099010,0.163,0.0,0.065,385,0,"make gds on the present build at commit d6bec4b, which redid synthesis (same netlist) and the stages from the clock tree on; 7_cts, 8_global_route, 9_detail_route and final.def byte for byte R185's and R186's; ECO stage figures; 28 min"
+R191,2026-12-25,71024dc,record,83708,1099010,0.398,0.0,0.063,385,0,"signoff run --record on R190's layout, empty HOME: SIGNOFF PASS with 29 checks, figures written to runs/signoff.csv (synth_cells 83,701 by sign-off's count); 39 min"
