@@ -107,3 +107,53 @@ the latest arrival then rises only to 3.493 ns. The project's clock check on
 R186 reads clk insertion 3.461 ns, skew 0.549 ns and clock-net
 transition 0.480 ns (all pass) and trunk wiring 79 of 800 trunk nets off
 the rule (fails). Seed 7 stays the flow's seed.
+
+Synthesis's own estimate now finds its latest path from the pump unit's
+previous crank angle through the angle step into the shared multiply-add,
+0.21 ns to spare (tools/logs/synthesis.txt). It is not among the paths that
+limit the layout.
+
+The record and the clean build (R190 to R192)
+=============================================
+
+R190 is ``make gds`` on the present build at commit d6bec4b, which redid
+synthesis (the same netlist) and the stages from the clock tree on. Its
+clock tree, global route and detailed route databases and its final.def
+are byte for byte R185's and R186's. ``signoff run --record --out
+build/signoff_record`` on it (R191, 39 minutes) ended SIGNOFF PASS with 29
+checks and wrote runs/signoff.csv (commit deb112c):
+
+=============================== ================ ================
+Figure                          R178 (before)    R191
+=============================== ================ ================
+Setup, worst of both modes      +0.227 ns        +0.398 ns
+Hold at ff_n40C_1v95            +0.089 ns        +0.063 ns
+Power at the workload           122.82 mW        124.68 mW
+Cell area                       1,084,605 um2    1,099,010 um2
+Wire length                     5.30 m           5.58 m
+Endpoints timed, excepted       70,137, 15,660   70,459, 15,710
+Clock-pin slew at tt_025C_1v80  136.49 ps        145.93 ps
+=============================== ================ ================
+
+R192 is ``make signoff`` on a clean clone of commit deb112c with an
+empty build folder and an empty HOME, THREADS=4 (52 minutes). Its
+final.def and final.v are byte for byte R190's. The sign-off command ends
+SIGNOFF PASS with 29 checks (the record 17 of 17). Its lock check is not
+applicable there, since the clone lies outside the project's folder, and
+``signoff lock`` in the working tree ends LOCK PASS. The project's checks:
+
+.. code-block:: text
+
+   PASS clock sinks                        12872 flip-flop and 14 SRAM clock pins, 0 not reached from a clock port
+   PASS insertion delay clk                3.461 ns, limit 3.50 ns
+   PASS skew clk                           0.549 ns (2.912 to 3.461 ns), limit 0.60 ns
+   PASS insertion delay pclk               0.836 ns, limit 3.50 ns
+   PASS skew pclk                          0.014 ns (0.822 to 0.836 ns), limit 0.60 ns
+   PASS clock transition                   0.480 ns worst of 19699 pins, 0 over the 0.50 ns limit, 0 without a transition
+   PASS trunk rule assigned                0 of 800 trunk nets without a rule of met3 0.60/0.60 um, met4 0.60/0.60 um
+   FAIL trunk wiring                       79 of 800 trunk nets off the rule, 0 not routed
+
+Scan shift through every chain, four-state outputs and the 28 floorplan and
+scan targets pass. The trunk wiring check fails, so make exits 2, and the
+row clock-trunk-wiring stays in signoff/pending with 79 of 800 nets. The
+row global-route-overflow stays with 385 edges (641 tracks).

@@ -190,3 +190,4 @@ R188,2026-12-25,71024dc,eco,83708,,-0.274,,,697,0,"seed 10 with the setup margin
 R189,2026-12-25,71024dc,signoff,83708,1099010,0.398,0.0,0.063,385,0,"signoff run on R186's layout in its folder, before the record: every check passes but the record (wire length and excepted endpoints moved with the layout); register clock-pin slew at tt_025C_1v80 145.93 ps; 124.68 mW"
 R190,2026-12-25,71024dc,eco,83708,1099010,0.163,0.0,0.065,385,0,"make gds on the present build at commit d6bec4b, which redid synthesis (same netlist) and the stages from the clock tree on; 7_cts, 8_global_route, 9_detail_route and final.def byte for byte R185's and R186's; ECO stage figures; 28 min"
 R191,2026-12-25,71024dc,record,83708,1099010,0.398,0.0,0.063,385,0,"signoff run --record on R190's layout, empty HOME: SIGNOFF PASS with 29 checks, figures written to runs/signoff.csv (synth_cells 83,701 by sign-off's count); 39 min"
+R192,2026-12-25,71024dc,signoff,83708,1099010,0.398,0.0,0.063,385,0,"clean make signoff of commit deb112c with an empty build folder and an empty HOME: final.def and final.v byte for byte R190's, SIGNOFF PASS with 29 checks, the record 17 of 17; own checks: insertion 3.461 ns, skew 0.549 ns, transition 0.480 ns, scan shift, four-state and 28 floorplan targets pass, trunk wiring 79 of 800 fails (make exits 2); 52 min"
