@@ -67,11 +67,10 @@ set test_control_ports    {scan_en test_mode}
 #------------------------------------------------------------------------------
 # Routing
 #------------------------------------------------------------------------------
-# The global route may leave gcell edges one or two tracks over their
+# The global route may leave a few gcell edges one or two tracks over their
 # adjusted capacity, inside the met1 and met2 reserve, which detailed routing
-# clears (467 and 385 edges, none short of tracks, left no router violation
-# in runs R181 and R185); more than this stops the flow.
-set overflow_edge_limit   500
+# clears; more than this stops the flow.
+set overflow_edge_limit   200
 # Spreading at the overflow after the first global route: rounds, reach
 # around each gcell over capacity (um), most empty sites on each side of a
 # cell, and how far legalisation may move a cell (um)
