@@ -90,12 +90,13 @@ set last_spread_padding         2
 set last_spread_padding_limit   5
 set last_spread_displacement    10
 set last_spread_slack           1.0
-# In the band between the area memories the rails meet only every fourth
-# met4 strap of their net (flow/stage_tools.tcl, thin_band_rail_feeds),
-# which frees met2 and met3 tracks along the band for the global router;
-# the rails there carry under a microampere per micron, so feeds 108 um
-# apart add well under a millivolt of drop (runs R131, R154, R158)
-set band_rail_feed_every        4
+# The rails meet only every fourth met4 strap of their net from the global
+# route stage on (flow/stage_tools.tcl, thin_rail_feeds), which frees met2
+# and met3 tracks in every strap column for the router. The rails carry under
+# a microampere per micron, so feeds 108 um apart add well under a millivolt
+# of drop. Every eighth strap gave the router 1% more and no fewer edges
+# over capacity (runs R131, R154, R158, R196 to R200).
+set rail_feed_every             4
 set route_time_limit      3000
 set antenna_diode         sky130_fd_sc_hd__diode_2
 set antenna_margin        30

@@ -16,10 +16,10 @@ open_summary global_route
 #------------------------------------------------------------------------------
 # Layer adjustments are set in this stage only: the placer reads them too,
 # and would then swell cells and pack the rest.
-# The area band's rails fed at fewer straps, for the router's tracks. The
-# grid stays whole up to here: the placer's routability estimate reads it,
-# and a grid thinned from the start draws another placement (run R135).
-note_value "rail stack shapes taken out of the area band" [thin_band_rail_feeds $band_rail_feed_every]
+# Rails fed at fewer straps, for the router's tracks. The grid stays whole
+# up to here: the placer's routability estimate reads it, and a grid thinned
+# from the start draws another placement (run R135).
+note_value "rail stack shapes taken out" [thin_rail_feeds $rail_feed_every]
 
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment

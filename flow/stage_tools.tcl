@@ -310,46 +310,41 @@ proc spread_at_overflow {report rounds} {
 set ::spread_padded [dict create]
 
 #------------------------------------------------------------------------------
-# Rail feeds in the area band
+# Rail feeds
 #------------------------------------------------------------------------------
 # Each met4 strap meets every met1 rail of its net through a via stack whose
 # met2 and met3 pads take tracks from the gcells that hold the strap. The
-# band between the area memories is a dead end whose wires all leave along
-# it on met1 and met3, and its east half is full. There the rails keep the
-# stacks of every keep-th strap of each net only, counted from the west
-# end, and take their current from those and from the straps east of the
-# band, where the rails go on. Returns the count of via and pad shapes taken
-# out; a band without straps or stacks stops the stage.
-proc thin_band_rail_feeds {keep} {
+# rails keep the stacks of every keep-th strap of each net only, counted
+# from the west edge across the core, and take their current from those. A
+# rail piece between macros or keep-outs that would lose every feed keeps all
+# of its own. Returns the count of via and pad shapes taken out; a net
+# without straps or stacks stops the stage.
+proc thin_rail_feeds {keep} {
     set block [ord::get_db_block]
-    set boxes {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] && [regexp {^u_area_[01][./]} [$inst getName]]} {
-            lappend boxes [$inst getBBox]
-        }
-    }
-    if {[llength $boxes] != 2} { error "rail feeds: found [llength $boxes] area memories, expected 2" }
-    lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes] low high
-    set x0 [expr {max([$low xMin], [$high xMin])}]
-    set x1 [expr {min([$low xMax], [$high xMax])}]
-    set y0 [$low yMax]
-    set y1 [$high yMin]
     set removed 0
     foreach net_name [list $::power_net $::ground_net] {
         set net [$block findNet $net_name]
-        # The net's met4 straps, west to east, each by its x span
+
+        # Straps west to east, and rail pieces by their centre line
         set straps {}
+        set rails [dict create]
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
-                if {[$box isVia] || [[$box getTechLayer] getName] ne "met4"} continue
-                lappend straps [list [$box xMin] [$box xMax]]
+                if {[$box isVia]} continue
+                set layer [[$box getTechLayer] getName]
+                if {$layer eq "met4"} { lappend straps [list [$box xMin] [$box xMax]] }
+                if {$layer eq "met1"} {
+                    dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+                }
             }
         }
         set straps [lsort -unique -integer -index 0 $straps]
-        set stacks 0
+        if {![llength $straps] || ![dict size $rails]} { error "rail feeds: $net_name has no met4 straps or no met1 rails" }
+
+        # Stack shapes by rail piece, each with its strap's index
+        set pieces [dict create]
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
-                # The stack's vias from met1 to met4 and its met2 and met3 pads
                 if {[$box isVia]} {
                     set via [$box getBlockVia]
                     if {$via eq "NULL" || [[$via getTopLayer] getName] ni {met2 met3 met4}} continue
@@ -358,19 +353,35 @@ proc thin_band_rail_feeds {keep} {
                 }
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]
                 set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-                set index [lsearch -exact [lmap strap $straps {
-                    expr {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]}
-                }] 1]
+                if {![dict exists $rails $y]} continue
+                set index -1
+                set i 0
+                foreach strap $straps {
+                    if {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]} { set index $i; break }
+                    incr i
+                }
                 if {$index < 0} continue
-                incr stacks
-                if {$index % $keep != 0} {
-                    odb::dbSBox_destroy $box
+                set piece ""
+                foreach span [dict get $rails $y] {
+                    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set piece "$y [lindex $span 0]"; break }
+                }
+                if {$piece eq ""} continue
+                dict lappend pieces $piece [list $index $box]
+            }
+        }
+        if {![dict size $pieces]} { error "rail feeds: no rail stack of $net_name" }
+
+        dict for {piece shapes} $pieces {
+            set kept 0
+            foreach shape $shapes { if {[lindex $shape 0] % $keep == 0} { incr kept } }
+            if {!$kept} continue
+            foreach shape $shapes {
+                if {[lindex $shape 0] % $keep != 0} {
+                    odb::dbSBox_destroy [lindex $shape 1]
                     incr removed
                 }
             }
         }
-        if {!$stacks} { error "rail feeds: no rail stack of $net_name in the area band" }
     }
     return $removed
 }
