@@ -22,7 +22,9 @@ set block [ord::get_db_block]
 #------------------------------------------------------------------------------
 # Repair takes ports under case analysis too, so that scan_en, held at 0 in
 # the functional mode, keeps its buffer tree within the slew and load limits.
+set band_limit [band_north_limit]
 global_placement -incremental -density $place_density -random_seed $random_seed
+odb::dbBlockage_destroy $band_limit
 estimate_parasitics -placement
 repair_design -case_ports
 

@@ -18,7 +18,9 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 
 # The keep-outs over the channels hold the placer and the legaliser out of
 # them, so the channel mouths keep their tracks for the global router.
+set band_limit [band_north_limit]
 global_placement -timing_driven -density $place_density -random_seed $random_seed
+odb::dbBlockage_destroy $band_limit
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

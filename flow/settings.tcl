@@ -140,6 +140,28 @@ set max_signal_layer      met4
 set min_clock_layer       met3
 set max_clock_layer       met4
 set place_density         0.55
+# Band N, above the bulk memories, is a dead end that the router leaves only
+# through the channel mouth and the edge margins. While the placer spreads,
+# a partial keep-out holds it to half its sites, so that the logic it takes
+# is mainly the bulk memories' own capture registers (runs R205 to R210).
+set band_north_density    50
+
+proc band_north_limit {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set top   0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match u_bulk_* [$inst getName]]} {
+            set top [expr {max($top, [[$inst getBBox] yMax])}]
+        }
+    }
+    if {!$top} { error "band north: no bulk memory found" }
+    set bottom [expr {$top + round($::macro_halo * $dbu)}]
+    set limit  [odb::dbBlockage_create $block [$core xMin] $bottom [$core xMax] [$core yMax]]
+    $limit setMaxDensity $::band_north_density
+    return $limit
+}
 # Cells whose poly contact layer (npc) breaks the kit's spacing rule npc.2
 # beside some neighbours: the tie cell, as the flow's notes say, and and2_0,
 # which the routed layout of run R07 showed beside o21ai_0 and buf_1. They get
