@@ -39,6 +39,9 @@ set clock_max_skew        0.45
 set clock_sink_slew       0.25
 set clock_build_slew      0.35
 set clock_max_latency     3.5
+# Reach of pin access round a trunk net's pins, within which its wire may
+# leave the trunk rule: the project's clock check reads the same 1.5 um
+set trunk_pin_reach       1.5
 # Setup margin of the repairs before routing, in the clock tree and global
 # route stages: the ECO stage's relays and clock balance take up to 0.3 ns
 # of setup slack from the routed database, and a repair to zero left the

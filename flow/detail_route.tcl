@@ -4,6 +4,7 @@
 
 source flow/closing_settings.tcl
 source flow/stage_tools.tcl
+source flow/trunk_width.tcl
 
 set ::clock_tree_built 1
 set design_input 8_global_route
@@ -20,6 +21,19 @@ open_summary detail_route
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
     -droute_time_limit $route_time_limit -output_drc $report_dir/detail_route_drc.rpt -verbose 1
 
+#------------------------------------------------------------------------------
+# Trunk nets off the rule
+#------------------------------------------------------------------------------
+set trunk [dict get [clock_networks] trunk]
+set off_rule [trunk_nets_off_rule $trunk $clock_trunk_layers]
+note_value "trunk nets off the rule" [llength $off_rule]
+if {[llength $off_rule]} {
+    note_value "  after routing them again" [reroute_trunk_nets $off_rule $clock_trunk_layers]
+}
+
+#------------------------------------------------------------------------------
+# Antennas
+#------------------------------------------------------------------------------
 # Antennas that the routes left: diodes and a new route of the touched nets,
 # as long as the count falls. The router and the antenna repair place their
 # diodes without the one-site padding of the padded cells, which the ECO

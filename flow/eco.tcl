@@ -5,6 +5,7 @@
 source flow/closing_settings.tcl
 source flow/stage_tools.tcl
 source flow/clock_tree.tcl
+source flow/trunk_width.tcl
 
 set ::clock_tree_built 1
 set design_input 9_detail_route
@@ -367,13 +368,64 @@ proc reroute_detours {} {
 reroute_detours
 
 #------------------------------------------------------------------------------
+# Trunk nets off the rule
+#------------------------------------------------------------------------------
+# The rounds route clock nets again, and some of them leave the trunk rule
+# near their pins. Those nets are routed once more, alone (flow/trunk_width.tcl).
+# The step is a trial, kept only if fewer nets are off the rule and no check
+# of the ECO fails after it.
+proc reroute_trunks {} {
+    set block [ord::get_db_block]
+    set trunk [dict get [clock_networks] trunk]
+    set off_rule [trunk_nets_off_rule $trunk $::clock_trunk_layers]
+    note_value "trunk nets off the rule" [llength $off_rule]
+    if {![llength $off_rule]} return
+    open_layout_trial
+    remove_fillers
+    foreach fill [$block getFills] { odb::dbFill_destroy $fill }
+    reroute_trunk_nets $off_rule $::clock_trunk_layers
+    set antenna_nets [check_antennas]
+    for {set pass 1} {$antenna_nets > 0 && $pass <= $::antenna_rounds} {incr pass} {
+        repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+        detailed_route -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer \
+            -droute_time_limit $::route_time_limit -output_drc $::report_dir/eco_drc.rpt -verbose 1
+        set antenna_nets [check_antennas]
+    }
+    filler_placement $::fill_cells
+    density_fill -rules $::fill_rules
+    global_connect
+    foreach corner $::timing_corners {
+        extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
+        write_spef $::pd_dir/10_eco_$corner.spef
+    }
+    foreach corner $::timing_corners {
+        read_spef -corner $corner $::pd_dir/10_eco_$corner.spef
+    }
+    set left [llength [trunk_nets_off_rule $trunk $::clock_trunk_layers]]
+    set failed [trial_failures]
+    if {$failed == 0 && $left < [llength $off_rule]} {
+        keep_layout_trial
+        note_value "trunk nets off the rule after routing them again" $left
+        note_timing "after the trunk nets, extracted"
+        return
+    }
+    drop_layout_trial
+    note [format "trunk nets routed again and taken back: %d off the rule, %d failing checks" $left $failed]
+    foreach corner $::timing_corners {
+        extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
+        write_spef $::pd_dir/10_eco_$corner.spef
+    }
+}
+
+reroute_trunks
+
+#------------------------------------------------------------------------------
 # Trunk width
 #------------------------------------------------------------------------------
 # The trunk rule's width is given back to the pieces of trunk wire that
 # detailed routing wrote at the default width, wherever the router's rule
 # check allows it (flow/trunk_width.tcl). The step is a trial, kept only if
 # no check of the ECO fails after it.
-source flow/trunk_width.tcl
 
 proc widen_trunks {} {
     set block [ord::get_db_block]

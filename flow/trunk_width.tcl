@@ -1,5 +1,5 @@
 #==============================================================================
-# trunk_width.tcl : the trunk rule's width restored on routed trunk wire
+# trunk_width.tcl : trunk rule on routed trunk wire, width and reroute
 #==============================================================================
 # The router writes pieces of a rule net's wire at the default width (taper)
 # near pins and where it could not keep the rule's spacing, and keeps no
@@ -11,7 +11,7 @@
 # only where it lies between two points of one path on one layer; pieces
 # that end on a via stay as they are.
 #
-# Sourced by the ECO stage, after settings.tcl and stage_tools.tcl.
+# Sourced by the detail route and ECO stages, after stage_tools.tcl.
 
 # All opcodes of a wire, each as a list: the opcode, the old junction id
 # where the opcode has one, and its operands
@@ -333,4 +333,86 @@ proc widen_trunk_wires {nets layers report {rounds 12}} {
     set count [tcl::mathop::+ 0 {*}[lmap {name kept} $widened { llength $kept }]]
     set net_count [llength [lmap {name kept} $widened { if {![llength $kept]} continue; set name }]]
     return [list $count $net_count [expr {$candidates - $count}]]
+}
+
+#------------------------------------------------------------------------------
+# Trunk nets off the rule
+#------------------------------------------------------------------------------
+# The same measure as the project's clock check: wire off the trunk layers,
+# or on them below the rule's width, counts unless both its ends lie within
+# trunk_pin_reach of one of the net's pins, and so does a via with a layer
+# off the trunk layers.
+proc tw_pin_access {x0 y0 x1 y1 boxes reach} {
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        set near 1
+        foreach {x y} [list $x0 $y0 $x1 $y1] {
+            set dx [expr {$x < $bx0 ? $bx0 - $x : ($x > $bx1 ? $x - $bx1 : 0)}]
+            set dy [expr {$y < $by0 ? $by0 - $y : ($y > $by1 ? $y - $by1 : 0)}]
+            if {max($dx, $dy) > $reach} { set near 0; break }
+        }
+        if {$near} { return 1 }
+    }
+    return 0
+}
+
+proc tw_off_rule {net layers reach} {
+    set boxes {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set previous {}
+    set wide 0
+    foreach op [tw_decode [$net getWire]] {
+        switch -- [lindex $op 0] {
+            PATH - JUNCTION - SHORT - VWIRE { set previous {}; set wide 0 }
+            RULE { set wide 1 }
+            POINT - POINT_EXT {
+                lassign [lrange $op 2 3] x y
+                set layer [[lindex $op end] getName]
+                if {[llength $previous]} {
+                    lassign $previous px py
+                    if {($px != $x || $py != $y) && ($layer ni $layers || !$wide)
+                        && ![tw_pin_access $px $py $x $y $boxes $reach]} { return 1 }
+                }
+                set previous [list $x $y]
+            }
+            VIA - TECH_VIA {
+                set via [lindex $op 2]
+                if {[llength $previous] &&
+                    ([[$via getBottomLayer] getName] ni $layers || [[$via getTopLayer] getName] ni $layers)} {
+                    lassign $previous x y
+                    if {![tw_pin_access $x $y $x $y $boxes $reach]} { return 1 }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc trunk_nets_off_rule {nets layers} {
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach [expr {round($::trunk_pin_reach * $dbu)}]
+    set found {}
+    foreach net $nets {
+        if {[$net getWire] ne "NULL" && [tw_off_rule $net $layers $reach]} { lappend found $net }
+    }
+    return $found
+}
+
+# The trunk nets off the rule routed again, one pass, with every other wire
+# in place: the router then lands most of their via stacks within reach of
+# the pins, where the first route of the whole design did not. Returns the
+# count of trunk nets still off the rule.
+proc reroute_trunk_nets {nets layers} {
+    set names [lmap net $nets { $net getName }]
+    global_route -start_incremental
+    foreach net $nets { odb::dbWire_destroy [$net getWire] }
+    assign_trunk_rule [clock_networks]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer \
+        -droute_time_limit $::route_time_limit -output_drc $::report_dir/trunk_reroute_drc.rpt -verbose 1 \
+        -first_nets $names
+    return [llength [trunk_nets_off_rule $nets $layers]]
 }
