@@ -58,7 +58,7 @@ set sram_libs       [lmap master $sram_masters { string cat $pd_dir/views/$maste
 set dont_use_cells  {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set site            unithd
 set thread_count    [setting_from_env PD_THREADS 4]
-set random_seed     7
+set random_seed     8
 
 set_thread_count $thread_count
 
