@@ -95,10 +95,10 @@ set last_spread_displacement    10
 set last_spread_slack           1.0
 # The rails meet only every fourth met4 strap of their net from the global
 # route stage on (flow/stage_tools.tcl, thin_rail_feeds), which frees met2
-# and met3 tracks in every strap column for the router. The rails carry under
-# a microampere per micron, so feeds 108 um apart add well under a millivolt
-# of drop. Every eighth strap gave the router 1% more and no fewer edges
-# over capacity (runs R131, R154, R158, R196 to R200).
+# and met3 tracks in every strap column for the router. Feeds 108 um apart
+# raise the static drop from 0.047% to 0.123% of the supply, against the 3%
+# limit (R225). Every eighth strap gave the router 1% more and no fewer
+# edges over capacity (runs R131, R154, R158, R196 to R200).
 set rail_feed_every             4
 set route_time_limit      3000
 set antenna_diode         sky130_fd_sc_hd__diode_2
