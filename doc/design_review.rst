@@ -137,9 +137,11 @@ the model of the same commit in the CI run named in the README.
        routing with 2 edges (3 tracks) and signs off; other rail feeds,
        the band's height, other layer adjustments and the router's round
        limit ended at 3 to 245 edges (runs R164 to R174). On the netlist
-       of the pump unit's cam phase (commit 71024dc) the present flow ends
-       global routing with 385 edges, which detailed routing clears, and
-       signs off (R192). The overflow stays open.
+       of the pump unit's cam phase (commit 71024dc) the flow with the
+       rails fed at every fourth strap across the core and band N held to
+       half its sites while placing ends global routing with 17 edges on
+       seed 8, which detailed routing clears, and signs off (R226, runs
+       R193 to R226). The overflow stays open.
    * - DR-9
      - High
      - u_cam at the south-edge centre overlapped u_area_1 by 165 um in height.

@@ -171,7 +171,13 @@ Total                                                           261,071        2
 ================================= ============ ================ ============== ==============
 
 Bands N, P and Q and the band between the area memories hold logic and are
-no keep-outs. The clock trunk runs up the central channel as wiring only.
+no keep-outs. While the placer spreads, band N, a dead end whose wires can
+leave only through the mouth of the channel between the bulk memories and
+the edge margins, carries a partial keep-out of 50% of its sites, so that
+it holds mainly the bulk memories' port-1 capture logic. The partial
+keep-out is taken out after global placement and after the incremental
+placement of the detail place stage. The clock trunk runs up the central
+channel as wiring only.
 
 Routing revision
 ================
@@ -315,12 +321,13 @@ fed at every fourth met4 strap of their net from commit 299c64c, and the
 flow ended the global route stage at 2 edges (3 tracks) on the netlist
 before the pump unit's cam phase, both in the gcell column of a VGND strap
 at the east end of the band (runs/images/r161_congestion.png), and its
-layout signed off (R163, R178). On the present netlist (commit 71024dc) the
-stage ends at 385 edges (641 tracks), none short of tracks, in the north
-margin at the mouth of the channel between u_bulk_even and u_bulk_odd, in
-the logic field north-east of the cam memory and at the ends of band N
-(runs/images/r186_congestion.png); detailed routing clears them with no
-violation and the layout signs off (R192, runs/r180_cam_phase_layout.rst).
+layout signed off (R163, R178). On the present netlist (commit 71024dc),
+with the rails fed at every fourth strap across the core and band N at
+half its sites while the placer spreads, the stage ends at 17 edges (17
+tracks) on placement seed 8, each one track over and 13 of them in the
+gcell columns of kept rail stacks north-east of the cam memory and at the
+east end of the area band; other seeds end at 12 to 56 edges or draw
+placements of several hundred (runs/r193_layout_mend.rst).
 On the earlier netlist the two edges carried through-traffic with
 no cell left to move within reach; rail feeds counted from the band's open
 end, in its west half only or none, u_area_0's south edge on the gcell
@@ -410,7 +417,7 @@ Since the rounds repair hold to zero and their balance and setup repair
 by leaf move clock arrivals after the last hold repair, one more round
 then repairs hold alone where the fast corner's slack is under 0.03 ns,
 kept only if the slack rises and every ECO check passes (from commit
-6b62062; +0.007 ns in sign-off on R163, +0.089 ns on R178, +0.063 ns on R192,
+6b62062; +0.007 ns in sign-off on R163, +0.089 ns on R178, +0.063 ns on R192, +0.062 ns on R225,
 runs/r176_hold_margin.rst). pclk, with 99 registers near its port, keeps
 the tree builder's tree.
 
@@ -465,8 +472,15 @@ segments on 378 nets), which takes the failing nets from 63 (R61) to 36:
 17 with met1 or met2 pieces where the router lands the via stack beyond
 the check's pin-access reach, 18 with segments that the rule check does
 not let widen beside power-grid via pads and signal wires, and one with
-both (runs/r68_trunk_width.rst). The attempts at the trunk rule are recorded in runs R11 to R18,
-those at the transition in runs R15 to R18 and R26 to R39.
+both (runs/r68_trunk_width.rst). The trunk nets that the first detailed
+route leaves off the rule are routed again alone, with every other wire in
+place, which lands most of their via stacks within reach, and the ECO stage
+does the same once more after its rounds as a trial kept only if every ECO
+check passes. On the present layout (R224) the pass takes the first route
+from 44 to 29 nets off the rule, the ECO rounds end at 83 of 950 and their
+last pass is taken back, and 60 of 950 remain after the width step
+(runs/r193_layout_mend.rst). The attempts at the trunk rule are recorded in
+runs R11 to R18, those at the transition in runs R15 to R18 and R26 to R39.
 
 Pins
 ====
@@ -524,6 +538,14 @@ Each pitch holds one VPWR and one VGND strap, half a pitch apart. After the
 grid is built and again after placement, every supply pin of every instance
 must be on its net, and each net must pass the power grid connectivity
 check, or the stage stops.
+
+From the global route stage on, the met1 rails meet only every fourth met4
+strap of their net, counted from the west edge of the core, because the
+met2 and met3 pads of each rail's via stack take routing tracks in every
+gcell that holds a strap. A rail piece between macros or keep-outs that
+would lose every feed keeps all of its stacks. Feeds 108 um apart raise
+the static drop from 0.047% to 0.123% of the supply (2.22 mV, run R225),
+against the 3% limit. The placer still sees the whole grid.
 
 Scan chains
 ===========

@@ -68,10 +68,13 @@ R176-R179 A hold margin at the fast corner in the ECO stage: the layout,
 R180-R192 The layout of the pump unit's cam phase: four seeds, setup
           margins and a transition guard in the routed clock balance, the
           record and make signoff
+R193-R226 The overflow stop restored; rail feeds across the core, band N
+          at half its sites while placing, trunk nets off the rule routed
+          again; the record and make signoff of seed 8
 ========= ==================================================================
 
 The hand-off timing reports of R68 are excerpted in timing_reports.rst, and
 the maps of the global route's overflow of R10, R25, R42, R51, R53, R55,
 R56, R58, R59, R62, R65, R69, R71, R73 to R77, R80, R84 to R86, R91,
-R94, R119, R144, R161 and R186 lie in images/, with the pictures of R152's and
+R94, R119, R144, R161, R186 and R224 lie in images/, with the pictures of R152's and
 R161's routed layouts (r152_routed.png, r161_routed.png)

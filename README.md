@@ -12,7 +12,7 @@ long-life grade.
 
 <img src="doc/images/routed.png" width="240" alt="Routed layout: property memories in two rows at the north, area memories and cam memory at the south-west, logic in the bands and the south-east">
 
-The picture shows the routed layout of run R192, drawn by `make picture`.
+The picture shows the routed layout of run R224, drawn by `make picture`.
 
 ## Status
 
@@ -20,7 +20,10 @@ The block is not signed off. The sign-off command ends SIGNOFF PASS on the
 present layout, but the specification also asks for the project's clock
 trunk wiring check to pass and for no global-route overflow before detailed
 routing, and neither is met. Both stand in signoff/pending with their
-figures and causes (see Open below).
+figures and causes (see Open below). Both are better than on the first
+layout of the present RTL (R192: 385 edges, 79 of 800 trunk nets) and
+worse than the figures listed on the layout before the cam phase (R178:
+2 edges, 45 of 715 trunk nets).
 
 The present RTL is that of commit 71024dc, the one change after the RTL
 freeze: the pump unit carries the cam phase from frame to frame, so the cam
@@ -28,37 +31,40 @@ turns CAM_RATIO times per engine cycle across the wrap of the crank angle
 (Hydraulic model engine: arithmetic, section Pump step). The cam wrap cases
 of run pump_stroke fail on the RTL before it. Synthesis gives 83,708 cells.
 
-The present layout is run R192: `make signoff` on a clean clone of commit
-deb112c, with an empty build folder and an empty HOME (52 min),
-ends SIGNOFF PASS with 29 checks (the record 17 of 17). Of the project's
-checks, clk insertion 3.461 ns (0.039 ns of margin), skew 0.549 ns,
-clock-net transition 0.480 ns, scan shift through every chain, four-state
+The present layout is run R226: `make signoff` on a clean clone of commit
+895cac8, with an empty build folder and an empty HOME (68 min), ends
+SIGNOFF PASS with 29 checks (the record 17 of 17). Of the project's
+checks, clk insertion 3.354 ns (0.146 ns of margin), skew 0.541 ns,
+clock-net transition 0.476 ns, scan shift through every chain, four-state
 outputs and the 28 floorplan and scan targets pass. The trunk wiring check
-fails on 79 of 800 trunk nets, so make exits 2. The record came from
-`signoff run --record` on the same layout built in the working tree (runs
-R190 and R191), and the clean build's final.def is byte for byte R190's.
-The flow is that of commit d6bec4b, which keeps setup margins in the
-repairs before routing and in the ECO rounds, lets the routed clock balance
-make a cell faster only while the net into it stays within the transition
-target, and routes a global route of up to 500 edges over capacity
-(runs/r180_cam_phase_layout.rst). Every stage, and every step of the ECO
-stage, runs in that build, and the layout needs no ECO or metal change
-outside the flow.
+fails on 60 of 950 trunk nets, so make exits 2. The global route stage
+ends at 17 gcell edges (17 tracks) over the adjusted capacity. The record
+came from `signoff run --record` on the same layout built in the working
+tree (runs R224 and R225), and the clean build's final.def and final.v are
+byte for byte R224's. The flow is that of commit d5605bf: the global
+route stage stops at more than 200 edges over capacity, the rails meet
+every fourth met4 strap of their net from the global route stage on,
+band N holds half its sites while the placer spreads, the trunk nets that
+routing leaves off the rule are routed again alone, and the placement seed
+is 8 (runs/r193_layout_mend.rst). Every stage, and every step of the ECO
+stage, runs in that build. Neither this layout nor R192's needed an ECO or
+metal change outside the flow, so the tree holds no such script.
 
 Release 1.3 (tag v1.3, run R68, commit 22be724) is of the RTL before the
 cam phase. Its pump unit starts the cam again at every wrap of the crank
 angle when CAM_RATIO is not a whole number, and its hand-off views carry
 that fault. No release of the present layout has been made. `make views`
 and `make timing-reports` build its hand-off views and reports, and they
-were not run on R192, so the integration notes, doc/generated/model_timing.rst
+were not run on R226, so the integration notes, doc/generated/model_timing.rst
 and runs/timing_reports.rst still give R68's figures.
 
 CI (`bash .ci/run`, which runs `make ci`) passed on a clean clone of commit
-965da5a with an empty HOME (10 passed, 0 failed, 6 min); the commits after it change documents only.
+d5605bf with an empty HOME (10 passed, 0 failed, 9 min); the commits after
+it change run records, documents and one comment.
 
 ## Targets and results
 
-The third column gives run R192, the clean `make signoff` of the present
+The third column gives run R226, the clean `make signoff` of the present
 RTL and flow, and the fourth run R68, the layout of release 1.3 on the RTL
 before the cam phase. The outline is frozen at 1,676 x 2,514 um,
 die_area_um2 = 4,213,464, which the locked limits hold as a goal (the
@@ -66,27 +72,27 @@ specification, section RTL freeze). Timing is at ss_100C_1v60 with 5% OCV
 and 4% aging, hold also at ff_n40C_1v95. SRAM timing and power rest on
 typical-only views and are estimates.
 
-| Target | Specification | Present layout, R192 | Release 1.3, R68 |
+| Target | Specification | Present layout, R226 | Release 1.3, R68 |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | make signoff: SIGNOFF PASS, 29 checks | make signoff: SIGNOFF PASS, 29 checks |
 | Frame interval, crank_valid held high | at most 80 cycles | 78 cycles | 78 cycles |
 | Sub-step loop | at most 40 cycles | 38 cycles | 38 cycles |
-| Setup, 80 MHz, both modes | no negative slack | +0.398 ns | +0.283 ns |
-| Hold at ff_n40C_1v95 | no negative slack | +0.063 ns | +0.067 ns |
+| Setup, 80 MHz, both modes | no negative slack | +0.581 ns | +0.283 ns |
+| Hold at ff_n40C_1v95 | no negative slack | +0.062 ns | +0.067 ns |
 | Outline | die_area_um2 at most 4,213,464 | 4,213,464 (goal passes) | 4,213,464 (goal passes) |
 | Cells | planned 83,276 (the specification, section Size) | 83,708 synthesized; the size check's setting stays the first estimate's 76,000, and its bound of 114,000 passes | 83,276 |
-| Starting utilization | 45% of the free area | 45.0% derived, 49.9% placed | 45.0% derived, 49.3% placed |
-| Clock insertion delay | at most 3.5 ns | 3.461 ns (own check) | 3.280 ns (own check) |
-| Clock skew | at most 0.6 ns | 0.549 ns (own check) | 0.538 ns (own check) |
-| Clock-net transition | at most 0.5 ns | 0.480 ns worst of 19,699 clock pins (own check) | 0.456 ns worst of 19,576 clock pins (own check) |
-| Clock-pin slew at typical | at most 150 ps | 145.93 ps | 143.97 ps |
-| Clock trunk rule | zero nets off met3/met4 or below double width | 79 of 800 trunk nets with some wire off the rule (own check, **fails**) | 36 of 783 (own check, **fails**) |
+| Starting utilization | 45% of the free area | 45.0% derived, 49.7% placed | 45.0% derived, 49.3% placed |
+| Clock insertion delay | at most 3.5 ns | 3.354 ns (own check) | 3.280 ns (own check) |
+| Clock skew | at most 0.6 ns | 0.541 ns (own check) | 0.538 ns (own check) |
+| Clock-net transition | at most 0.5 ns | 0.476 ns worst of 20,092 clock pins (own check) | 0.456 ns worst of 19,576 clock pins (own check) |
+| Clock-pin slew at typical | at most 150 ps | 133.18 ps | 143.97 ps |
+| Clock trunk rule | zero nets off met3/met4 or below double width | 60 of 950 trunk nets with some wire off the rule (own check, **fails**) | 36 of 783 (own check, **fails**) |
 | Slew, load, fanout | 0.8 ns data | pass | pass |
-| Global-route overflow | none before detailed routing | 385 gcell edges (641 tracks) over the adjusted capacity, none short of tracks (**open**) | 47 gcell edges (48 tracks) (**open**) |
+| Global-route overflow | none before detailed routing | 17 gcell edges (17 tracks) over the adjusted capacity, none short of tracks (**open**) | 47 gcell edges (48 tracks) (**open**) |
 | Router markers, antenna, DRC | none | none | none |
 | LVS, gate-level simulation, equivalence, rtl | pass | pass | pass |
-| Power at the workload | | 124.68 mW, an estimate | 123.12 mW, an estimate |
-| Static IR drop | at most 3% per rail | 0.047%, fed at every met5 pin; an estimate | 0.047%, an estimate |
+| Power at the workload | | 125.19 mW, an estimate | 123.12 mW, an estimate |
+| Static IR drop | at most 3% per rail | 0.123%, fed at every met5 pin; an estimate | 0.047%, an estimate |
 | Scan | eight chains, chain 7 pclk, 0 to 6 within 10% | 1,824 or 1,825 flops on the clk chains, 99 on pclk; shift passes on the routed netlist (own check) | 1,818 or 1,819 flops on the clk chains, 99 on pclk; shift passes (own check) |
 | Four-state outputs after reset | none unknown | none unknown on the routed netlist (own check) | none unknown (own check) |
 | Floorplan and scan targets | | 28 of 28 pass on the placed design (own check) | 28 of 28 pass (own check) |
@@ -101,51 +107,48 @@ the constraints of both modes with the long-life grade and a table of every
 timing exception, the flow from synthesis through the project's own clock
 tree, routing, ECO and GDS, the hand-off views, pin order, timing reports
 and integration notes of release 1.3, CI through placement, and the clean
-`make signoff` of run R192, in which every sign-off check passes and the
+`make signoff` of run R226, in which every sign-off check passes and the
 project's insertion, skew, transition, scan, four-state and floorplan
 checks pass.
 
 Open:
 
-- Clock trunk rule (signoff/pending): 79 of 800 trunk nets on the present
-  layout keep some wire off the rule (R192): 48 only off met3 and met4
-  (0.61 to 7.52 um a net), met1 and met2 wire between a pin and a via stack
-  that the router lands beyond the check's 1.5 um pin-access reach, which
-  the ECO stage does not touch; 23 only below the rule's width (0.31 to
-  66.73 um a net), segments that the router tapered for want of room and
-  that its rule check does not let the ECO stage widen; 8 both. The router
-  writes such wire as taper and does not keep a request not to taper (R12).
-  Release 1.3 has 36 of 783. Because this check fails, `make signoff` exits
-  with status 2 after the sign-off command's SIGNOFF PASS.
-- Global-route overflow (signoff/pending): 385 gcell edges (641 tracks) over
-  the adjusted capacity on the present layout, none short of tracks, which
-  detailed routing clears with no violation (runs/images/r186_congestion.png).
-  They lie in the north margin at the mouth of the channel between u_bulk_even
-  and u_bulk_odd (121), in the logic field north-east of the cam memory
-  (about 170) and at the ends of band N (70). Seeds 8 to 10 of the same
-  netlist end at 42 to 1,085 edges, and on the netlist before the cam phase
-  the flow ended at 2 (R178). The placement, capacity, spreading, rail-feed
-  and router attempts R19 to R174 moved the overflow between these places
-  and brought no draw to zero (runs/).
-- Placement draw: the layout rests on placement seed 7. A change that moves
+- Clock trunk rule (signoff/pending): 60 of 950 trunk nets on the present
+  layout keep some wire off the rule (R226): 52 only off met3 and met4
+  (0.95 to 10.39 um a net), met1 and met2 wire between a pin and a via
+  stack that the router lands beyond the check's 1.5 um pin-access reach;
+  6 only below the rule's width and 2 both (0.31 to 16.44 um a net),
+  segments that the router tapered and that its rule check does not let
+  the ECO stage widen. The detail route stage routes the nets off the rule
+  again alone (44 to 29 on this layout). The ECO rounds, which add the
+  balance's delay cells and route changed clock nets again, end at 83, and
+  the stage's last such pass (62) is taken back because it moves clock
+  arrivals past the stage's skew and transition bounds. The figure listed
+  before the cam phase was 45 of 715 (R178), and release 1.3 has 36 of 783.
+  Because this check fails, `make signoff` exits with status 2 after the
+  sign-off command's SIGNOFF PASS.
+- Global-route overflow (signoff/pending): 17 gcell edges (17 tracks) over
+  the adjusted capacity on the present layout, each one track over and none
+  short of tracks, which detailed routing clears with no violation
+  (runs/images/r224_congestion.png). 13 lie in the gcell columns of kept
+  rail stacks north-east of the cam memory and at the east end of the area
+  band. The figure listed before the cam phase was 2 (R178). Other seeds
+  of the present flow end at 12 to 56 edges or draw placements of several
+  hundred (runs/r193_layout_mend.rst).
+- Placement draw: the layout rests on placement seed 8. A change that moves
   the placement (netlist, settings or tool version) draws another global
-  route and another clock tree. On the present netlist, seeds 8 and 10
-  with the setup margins but without the routed balance's transition guard
-  end the ECO stage with the clock skew over its target (R187) or were
-  stopped on their setup (R188); they were not run with the guard.
-- Insertion margin: the ECO stage's relays on the clk roots and the balance
-  after them leave 0.039 ns of margin to the 3.5 ns insertion limit (R192).
-  Without the transition guard of the routed balance the same layout ends
-  at 3.772 ns (R185).
-- Clock-pin edge at tt_025C_1v80: the ECO stage leaves one leaf over its
-  own 145 ps bound on the present layout (sign-off reads 145.93 ps at the
+  route and another clock tree; of the seeds tried on the present flow,
+  seed 12 routed to 12 edges but its ECO rounds ended over the 3.5 ns
+  insertion limit (R221).
+- Clock-pin edge at tt_025C_1v80: the ECO stage holds every leaf within its
+  own 145 ps bound on the present layout (sign-off reads 133.18 ps at the
   worst register clock pin, against 150 ps). The bound rests on one pin's
   comparison of the flow's nominal extraction with sign-off's (156.1 against
   151.5 ps on R144's layout).
 - Hold margin: where the ECO rounds leave under 0.03 ns of hold slack at
   ff_n40C_1v95 on the stage's own extraction, one more round repairs hold
-  with that margin, kept only if every ECO check passes after it. On R192
-  the rounds left +0.065 ns, so the step did not run (+0.063 ns in
+  with that margin, kept only if every ECO check passes after it. On R226
+  the rounds left +0.063 ns, so the step did not run (+0.062 ns in
   sign-off). Where the step is taken back, the margin is what the rounds
   leave, which can be zero.
 
