@@ -460,6 +460,46 @@ proc widen_trunks {} {
 
 widen_trunks
 
+#------------------------------------------------------------------------------
+# Via landing
+#------------------------------------------------------------------------------
+# Via stacks of trunk nets that the router landed beyond the pin-access
+# reach move to met3 tracks within it where the router's rule check allows
+# (flow/trunk_width.tcl). The step is a trial, kept only if no check of the
+# ECO fails after it.
+
+proc land_trunks {} {
+    set block [ord::get_db_block]
+    open_layout_trial
+    foreach fill [$block getFills] { odb::dbFill_destroy $fill }
+    set trunk [dict get [clock_networks] trunk]
+    lassign [land_trunk_vias $trunk $::report_dir/eco_via_landing.rpt] moved before after
+    density_fill -rules $::fill_rules
+    foreach corner $::timing_corners {
+        extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
+        write_spef $::pd_dir/10_eco_$corner.spef
+    }
+    foreach corner $::timing_corners {
+        read_spef -corner $corner $::pd_dir/10_eco_$corner.spef
+    }
+    set failed [trial_failures]
+    if {$failed == 0} {
+        keep_layout_trial
+        note_value "via stacks moved within the pin-access reach" $moved
+        note_value "trunk nets off the rule before, after" "$before $after"
+        note_timing "after the via landing, extracted"
+        return
+    }
+    drop_layout_trial
+    note "via landing taken back: $failed failing checks"
+    foreach corner $::timing_corners {
+        extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
+        write_spef $::pd_dir/10_eco_$corner.spef
+    }
+}
+
+land_trunks
+
 write_db      $pd_dir/10_eco.odb
 write_def     $pd_dir/10_eco.def
 write_db      $pd_dir/final.odb

@@ -1,5 +1,5 @@
 #==============================================================================
-# trunk_width.tcl : trunk rule on routed trunk wire, width and reroute
+# trunk_width.tcl : trunk rule on routed wire: width, reroute, landing
 #==============================================================================
 # The router writes pieces of a rule net's wire at the default width (taper)
 # near pins and where it could not keep the rule's spacing, and keeps no
@@ -415,4 +415,371 @@ proc reroute_trunk_nets {nets layers} {
         -droute_time_limit $::route_time_limit -output_drc $::report_dir/trunk_reroute_drc.rpt -verbose 1 \
         -first_nets $names
     return [llength [trunk_nets_off_rule $nets $layers]]
+}
+
+#------------------------------------------------------------------------------
+# Via landing
+#------------------------------------------------------------------------------
+# The router often lands a trunk net's via stack on met3 a track or two
+# beyond trunk_pin_reach of the pin that it serves: a met2 piece runs from
+# the pin to a via up to met3 (V), and a met3 piece from there to a via up
+# to met4 (W). The via at V is moved to a met3 track within reach, which
+# shortens the met2 piece, in one of two forms: a met3 piece at the rule's
+# width joins the new place to V, or the whole met3 piece moves to the new
+# track and the met4 wire at W follows. The router's rule check judges each
+# move as in the trunk width step. A move that touches a violation gives way
+# to the next form or track, round by round, and the jog stays as routed
+# where none is left.
+
+# A decoded wire as shapes, each a list:
+#   SEG layer type rule x0 y0 ext0 x1 y1 ext1
+#   VIA x y via tech type
+#   RECT layer type x y dx0 dy0 dx1 dy1
+# where rule is the layer rule of the net's rule, or empty at the default
+# width, and an ext is empty where the point has none
+proc tl_shapes {ops} {
+    set shapes {}
+    set at [dict create]
+    set layer ""
+    set type ""
+    set rule ""
+    set previous {}
+    foreach op $ops {
+        switch -- [lindex $op 0] {
+            PATH {
+                lassign $op - - layer type
+                set rule ""
+                set previous {}
+            }
+            JUNCTION - SHORT - VWIRE {
+                lassign $op - - junction layer type
+                set rule ""
+                set previous [dict get $at $junction]
+            }
+            RULE { set rule [lindex $op 2] }
+            POINT - POINT_EXT {
+                if {[lindex $op 0] eq "POINT_EXT"} {
+                    lassign [lrange $op 2 4] x y ext
+                } else {
+                    lassign [lrange $op 2 3] x y
+                    set ext ""
+                }
+                if {[lindex $op 1] ne ""} { dict set at [lindex $op 1] [list $x $y $ext] }
+                if {[llength $previous]} {
+                    lassign $previous px py pext
+                    if {$px != $x || $py != $y} {
+                        lappend shapes [list SEG [$layer getName] $type $rule $px $py $pext $x $y $ext]
+                    }
+                }
+                set previous [list $x $y $ext]
+            }
+            VIA - TECH_VIA {
+                set via [lindex $op 2]
+                lassign $previous x y
+                lappend shapes [list VIA $x $y $via [expr {[lindex $op 0] eq "TECH_VIA"}] $type]
+                if {[lindex $op 1] ne ""} { dict set at [lindex $op 1] $previous }
+                set bottom [$via getBottomLayer]
+                set layer [expr {[$layer getName] eq [$bottom getName] ? [$via getTopLayer] : $bottom}]
+                set rule ""
+            }
+            RECT {
+                lassign $previous x y
+                lappend shapes [list RECT [$layer getName] $type $x $y {*}[lrange $op 2 5]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# Writes a net's wire anew from shapes, each in a path of its own, as a
+# wire read from DEF stands
+proc tl_encode {net shapes} {
+    set tech [[ord::get_db] getTech]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [$net getWire]
+    foreach shape $shapes {
+        switch -- [lindex $shape 0] {
+            SEG {
+                lassign $shape - layer type rule x0 y0 ext0 x1 y1 ext1
+                set layer [$tech findLayer $layer]
+                if {$rule ne ""} { $encoder newPath $layer $type $rule } else { $encoder newPath $layer $type }
+                if {$ext0 ne ""} { $encoder addPoint $x0 $y0 $ext0 } else { $encoder addPoint $x0 $y0 }
+                if {$ext1 ne ""} { $encoder addPoint $x1 $y1 $ext1 } else { $encoder addPoint $x1 $y1 }
+            }
+            VIA {
+                lassign $shape - x y via tech_via type
+                $encoder newPath [$via getBottomLayer] $type
+                $encoder addPoint $x $y
+                if {$tech_via} { $encoder addTechVia $via } else { $encoder addVia $via }
+            }
+            RECT {
+                lassign $shape - layer type x y dx0 dy0 dx1 dy1
+                $encoder newPath [$tech findLayer $layer] $type
+                $encoder addPoint $x $y
+                $encoder addRect $dx0 $dy0 $dx1 $dy1
+            }
+        }
+    }
+    $encoder end
+}
+
+proc tl_via_layers {shape} {
+    set via [lindex $shape 3]
+    list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+
+# Shapes of a layer with an end at a point, by index
+proc tl_ends_at {shapes layer x y} {
+    set found {}
+    set index 0
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "SEG" && [lindex $shape 1] eq $layer} {
+            lassign $shape - - - - x0 y0 - x1 y1
+            if {($x0 == $x && $y0 == $y) || ($x1 == $x && $y1 == $y)} { lappend found $index }
+        }
+        incr index
+    }
+    return $found
+}
+
+proc tl_via_at {shapes x y layers} {
+    set index 0
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "VIA" && [lindex $shape 1] == $x && [lindex $shape 2] == $y
+            && [tl_via_layers $shape] eq $layers} { return $index }
+        incr index
+    }
+    return -1
+}
+
+# Other shapes of the net at a point, besides the given indices
+proc tl_crowded {shapes x y skip} {
+    set index 0
+    foreach shape $shapes {
+        if {$index ni $skip} {
+            switch -- [lindex $shape 0] {
+                SEG {
+                    lassign $shape - - - - x0 y0 - x1 y1
+                    if {($x0 == $x && $y0 == $y) || ($x1 == $x && $y1 == $y)} { return 1 }
+                }
+                VIA {
+                    if {[lindex $shape 1] == $x && [lindex $shape 2] == $y} { return 1 }
+                }
+                RECT {
+                    if {[lindex $shape 3] == $x && [lindex $shape 4] == $y} { return 1 }
+                }
+            }
+        }
+        incr index
+    }
+    return 0
+}
+
+# Jogs of a net's shapes that can move: each {v w tracks}, where v and w are
+# {x y} of the vias at V and W and tracks the met3 tracks between V and the
+# pin within reach, nearest V first
+proc tl_jogs {net shapes reach track_ys} {
+    set boxes {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set joint_rule [[$net getNonDefaultRule] getLayerRule [[[ord::get_db] getTech] findLayer met3]]
+    set jogs {}
+    foreach shape $shapes {
+        if {[lindex $shape 0] ne "SEG" || [lindex $shape 1] ne "met2"} continue
+        lassign $shape - - - - x0 y0 - x1 y1
+        if {$x0 != $x1 || [tw_pin_access $x0 $y0 $x1 $y1 $boxes $reach]} continue
+        foreach {vy ay} [list $y0 $y1 $y1 $y0] {
+            set vx $x0
+            set v_via [tl_via_at $shapes $vx $vy {met2 met3}]
+            if {$v_via < 0} continue
+            set met2 [tl_ends_at $shapes met2 $vx $vy]
+            set met3 [tl_ends_at $shapes met3 $vx $vy]
+            if {[llength $met2] != 1 || [llength $met3] < 1} continue
+            if {[tl_crowded $shapes $vx $vy [list {*}$met2 {*}$met3 $v_via]]} continue
+            # The whole piece can move only where V's met3 is one level piece
+            # at the rule's width that ends on a via up to met4 at W, with
+            # nothing but upright met4 there
+            set movable 0
+            set wx $vx
+            set wy $vy
+            lassign [lindex $shapes [lindex $met3 0]] - - - rule mx0 my0 - mx1 my1
+            if {[llength $met3] == 1 && $my0 == $my1 && $rule ne ""} {
+                lassign [expr {$mx0 == $vx ? [list $mx1 $my1] : [list $mx0 $my0]}] wx wy
+                set w_via [tl_via_at $shapes $wx $wy {met3 met4}]
+                set met4 [tl_ends_at $shapes met4 $wx $wy]
+                set movable [expr {$w_via >= 0 && [llength $met4] > 0}]
+                foreach index $met4 {
+                    lassign [lindex $shapes $index] - - - - sx0 - - sx1
+                    if {$sx0 != $sx1} { set movable 0 }
+                }
+                if {$movable && [tl_crowded $shapes $wx $wy [list {*}$met3 {*}$met4 $w_via]]} { set movable 0 }
+            }
+            set tracks {}
+            foreach ty $track_ys {
+                if {($ay - $ty) * ($ty - $vy) <= 0} continue
+                if {[tw_pin_access $vx $ay $vx $ty $boxes $reach]} { lappend tracks $ty }
+            }
+            if {![llength $tracks]} continue
+            set tracks [lsort -command [list tl_nearer $vy] $tracks]
+            # Forms to try, one a round: the met3 joint at each track, and
+            # the whole met3 piece moved where W stands free
+            set forms {}
+            foreach ty $tracks {
+                lappend forms [list joint $ty]
+                if {$movable} { lappend forms [list piece $ty] }
+            }
+            lappend jogs [list [list $vx $vy] [list $wx $wy] $forms $joint_rule]
+        }
+    }
+    return $jogs
+}
+
+proc tl_nearer {origin a b} {
+    expr {abs($a - $origin) - abs($b - $origin)}
+}
+
+proc tl_moved_point {x y from to} {
+    if {[list $x $y] eq $from} { return $to }
+    return [list $x $y]
+}
+
+# The shapes with one jog moved in the given form
+proc tl_move {shapes jog form} {
+    lassign $jog v w - joint_rule
+    lassign $v vx vy
+    lassign $w wx wy
+    lassign $form kind ty
+    set vnew [list $vx $ty]
+    set wnew [list $wx $ty]
+    set moved {}
+    set joint {}
+    foreach shape $shapes {
+        switch -- [lindex $shape 0] {
+            SEG {
+                lassign $shape - layer type rule x0 y0 ext0 x1 y1 ext1
+                if {$layer eq "met2"} {
+                    lassign [tl_moved_point $x0 $y0 $v $vnew] x0 y0
+                    lassign [tl_moved_point $x1 $y1 $v $vnew] x1 y1
+                } elseif {$layer eq "met3" && $kind eq "piece"} {
+                    lassign [tl_moved_point $x0 $y0 $v $vnew] x0 y0
+                    lassign [tl_moved_point $x1 $y1 $v $vnew] x1 y1
+                    lassign [tl_moved_point $x0 $y0 $w $wnew] x0 y0
+                    lassign [tl_moved_point $x1 $y1 $w $wnew] x1 y1
+                } elseif {$kind eq "joint" && $joint eq "" && $layer eq "met3" && ([list $x0 $y0] eq $v || [list $x1 $y1] eq $v)} {
+                    set joint [list SEG met3 $type $joint_rule $vx $ty "" $vx $vy ""]
+                } elseif {$layer eq "met4" && $kind eq "piece"} {
+                    lassign [tl_moved_point $x0 $y0 $w $wnew] x0 y0
+                    lassign [tl_moved_point $x1 $y1 $w $wnew] x1 y1
+                }
+                if {$x0 == $x1 && $y0 == $y1} continue
+                lappend moved [list SEG $layer $type $rule $x0 $y0 $ext0 $x1 $y1 $ext1]
+            }
+            VIA {
+                lassign $shape - x y via tech_via type
+                set layers [tl_via_layers $shape]
+                if {$layers eq {met2 met3}} { lassign [tl_moved_point $x $y $v $vnew] x y }
+                if {$layers eq {met3 met4} && $kind eq "piece"} { lassign [tl_moved_point $x $y $w $wnew] x y }
+                lappend moved [list VIA $x $y $via $tech_via $type]
+            }
+            default { lappend moved $shape }
+        }
+    }
+    if {$joint ne ""} { lappend moved $joint }
+    return $moved
+}
+
+# Met3 track positions of the core
+proc tl_track_ys {} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[$block getTech] findLayer met3]]
+    return [$grid getGridY]
+}
+
+# Moves the jogs of the given nets where the router's rule check allows it.
+# Returns {jogs moved, nets off the rule before, after}.
+proc land_trunk_vias {nets report {rounds 12}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($::trunk_pin_reach * $dbu)}]
+    detailed_route -check_only -output_drc $report
+    if {[count_violations $report] > 0} {
+        note "via landing: the routed database has rule violations already; nothing moved"
+        return [list 0 0 0]
+    }
+    set track_ys [tl_track_ys]
+    set off [trunk_nets_off_rule $nets $::clock_trunk_layers]
+    set shapes [dict create]
+    set jogs [dict create]
+    set choice [dict create]
+    foreach net $off {
+        set decoded [tl_shapes [tw_decode [$net getWire]]]
+        set found [tl_jogs $net $decoded $reach $track_ys]
+        if {![llength $found]} continue
+        set name [$net getName]
+        dict set shapes $name $decoded
+        dict set jogs $name $found
+        dict set choice $name [lrepeat [llength $found] 0]
+    }
+    set changed [dict keys $jogs]
+    set violations {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        foreach name $changed {
+            set edited [dict get $shapes $name]
+            foreach jog [dict get $jogs $name] pick [dict get $choice $name] {
+                set forms [lindex $jog 2]
+                if {$pick < [llength $forms]} { set edited [tl_move $edited $jog [lindex $forms $pick]] }
+            }
+            tl_encode [$block findNet $name] $edited
+        }
+        detailed_route -check_only -output_drc $report
+        set violations [tw_violations $report]
+        set moving 0
+        dict for {name picks} $choice {
+            foreach pick $picks jog [dict get $jogs $name] { if {$pick < [llength [lindex $jog 2]]} { incr moving } }
+        }
+        note [format "  via landing round %2d: %4d jogs moved, %3d rule violations" $round $moving [llength $violations]]
+        if {![llength $violations]} break
+        # A net that a violation names takes the next form at each moved jog
+        # near the violation, or at all its jogs where none is near
+        set changed {}
+        set key_of [dict create]
+        foreach key [dict keys $jogs] { dict set key_of [string map {\\ {}} $key] $key }
+        foreach violation $violations {
+            lassign $violation layer x0 y0 x1 y1 names
+            foreach reported $names {
+                set plain [string map {\\ {}} $reported]
+                if {![dict exists $key_of $plain]} continue
+                set name [dict get $key_of $plain]
+                if {$name in $changed} continue
+                set picks {}
+                set near_any 0
+                foreach jog [dict get $jogs $name] pick [dict get $choice $name] {
+                    lassign $jog v w forms
+                    set ys [list [lindex $v 1] [lindex $w 1] {*}[lmap form $forms { lindex $form 1 }]]
+                    set xs [list [lindex $v 0] [lindex $w 0]]
+                    set near [expr {[tcl::mathfunc::min {*}$xs] - $reach <= $x1 && [tcl::mathfunc::max {*}$xs] + $reach >= $x0
+                                    && [tcl::mathfunc::min {*}$ys] - $reach <= $y1 && [tcl::mathfunc::max {*}$ys] + $reach >= $y0}]
+                    if {$near && $pick < [llength $forms]} { incr pick; incr near_any }
+                    lappend picks $pick
+                }
+                if {!$near_any} {
+                    set picks [lmap jog [dict get $jogs $name] { llength [lindex $jog 2] }]
+                }
+                dict set choice $name $picks
+                lappend changed $name
+            }
+        }
+        if {![llength $changed]} {
+            error "via landing: $report names no net with a moved jog"
+        }
+    }
+    if {[llength $violations]} {
+        foreach name [dict keys $shapes] { tl_encode [$block findNet $name] [dict get $shapes $name] }
+        note "via landing: violations left after $rounds rounds; all wire back as routed"
+        return [list 0 [llength $off] [llength $off]]
+    }
+    set left [llength [trunk_nets_off_rule $nets $::clock_trunk_layers]]
+    return [list $moving [llength $off] $left]
 }
