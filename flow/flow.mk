@@ -65,7 +65,7 @@ CLOSING_IN      := flow/closing_settings.tcl flow/settings.tcl flow/stage_tools.
                    $(PD_CONSTRAINTS) $(PD_VIEWS)
 CTS_IN          := flow/cts.tcl flow/clock_tree.tcl $(CLOSING_IN) $(PD_DIR)/6_detail_place.odb
 GLOBAL_ROUTE_IN := flow/global_route.tcl $(CLOSING_IN) $(PD_DIR)/7_cts.odb
-DETAIL_ROUTE_IN := flow/detail_route.tcl $(CLOSING_IN) $(PD_DIR)/8_global_route.odb
+DETAIL_ROUTE_IN := flow/detail_route.tcl flow/trunk_width.tcl $(CLOSING_IN) $(PD_DIR)/8_global_route.odb
 ECO_IN          := flow/eco.tcl flow/clock_tree.tcl flow/trunk_width.tcl $(CLOSING_IN) $(PD_DIR)/9_detail_route.odb
 GDS_IN          := flow/merge_gds.py $(PD_VIEWS) $(PD_DIR)/final.def
 VIEWS_IN        := flow/views.tcl flow/view_settings.tcl $(CLOSING_IN) $(PD_DIR)/final.odb
