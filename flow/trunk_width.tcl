@@ -233,7 +233,7 @@ proc tw_violations {report} {
             foreach source $sources {
                 if {[string match net:* $source]} { lappend nets [string range $source 4 end] }
             }
-        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+        } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
             lappend found [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] $nets]
         } elseif {[regexp {^violation type} $line]} {
             set nets {}
