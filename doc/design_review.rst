@@ -140,8 +140,10 @@ the model of the same commit in the CI run named in the README.
        of the pump unit's cam phase (commit 71024dc) the flow with the
        rails fed at every fourth strap across the core and band N held to
        half its sites while placing ends global routing with 17 edges on
-       seed 8, which detailed routing clears, and signs off (R226, runs
-       R193 to R226). The overflow stays open.
+       seed 8, which detailed routing clears, and signs off (R237, runs
+       R193 to R237). Rail stacks taken out where the first route overflows
+       reached 12 edges on that tree, but the layout that followed missed
+       the insertion limit (R233, R234). The overflow stays open.
    * - DR-9
      - High
      - u_cam at the south-edge centre overlapped u_area_1 by 165 um in height.

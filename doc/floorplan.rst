@@ -476,10 +476,13 @@ both (runs/r68_trunk_width.rst). The trunk nets that the first detailed
 route leaves off the rule are routed again alone, with every other wire in
 place, which lands most of their via stacks within reach, and the ECO stage
 does the same once more after its rounds as a trial kept only if every ECO
-check passes. On the present layout (R224) the pass takes the first route
-from 44 to 29 nets off the rule, the ECO rounds end at 83 of 950 and their
-last pass is taken back, and 60 of 950 remain after the width step
-(runs/r193_layout_mend.rst). The attempts at the trunk rule are recorded in
+check passes. Last, the ECO stage moves via stacks that the router landed
+beyond the reach, most of them beside the cell's own output net, to a met3
+track within it wherever the router's rule check allows, again as a trial.
+On the present layout (R237) the pass takes the first route from 44 to 29
+nets off the rule, the ECO rounds end at 83 of 950 and their last pass is
+taken back, 60 of 950 remain after the width step, and 21 via stacks moved
+leave 44 (runs/r193_layout_mend.rst). The attempts at the trunk rule are recorded in
 runs R11 to R18, those at the transition in runs R15 to R18 and R26 to R39.
 
 Pins

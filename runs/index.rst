@@ -68,9 +68,10 @@ R176-R179 A hold margin at the fast corner in the ECO stage: the layout,
 R180-R192 The layout of the pump unit's cam phase: four seeds, setup
           margins and a transition guard in the routed clock balance, the
           record and make signoff
-R193-R226 The overflow stop restored; rail feeds across the core, band N
+R193-R237 The overflow stop restored; rail feeds across the core, band N
           at half its sites while placing, trunk nets off the rule routed
-          again; the record and make signoff of seed 8
+          again, their via stacks moved within the pin-access reach; the
+          records and make signoff of seed 8
 ========= ==================================================================
 
 The hand-off timing reports of R68 are excerpted in timing_reports.rst, and

@@ -1,6 +1,6 @@
-====================================================================
-R193 to R226: the cam-phase layout mended, rail feeds and trunk nets
-====================================================================
+==============================================================================
+R193 to R237: the cam-phase layout mended, rail feeds, trunk nets, via landing
+==============================================================================
 
 The layout of the pump unit's cam phase (R192) ended the global route
 stage at 385 gcell edges (641 tracks) over the adjusted capacity, and the
@@ -221,6 +221,135 @@ shift through every chain, four-state outputs and the 28 floorplan and scan
 targets pass, and trunk wiring fails on 60 of 950 trunk nets, so make exits
 2. Both open items stay in signoff/pending with these figures.
 
+Trunk nets after R226 (R227 to R232)
+====================================
+
+On R226's layout 52 of the 60 trunk nets off the rule fail on met1 or met2
+pieces between a pin and a via stack. Four probes looked for what keeps the
+stacks away from the pins, on R224's databases:
+
+==== ============================================ ================== ======================================
+Run  Change                                       Off the rule       Note
+==== ============================================ ================== ======================================
+R227 every net but the trunk held back in a first 53 of 474 alone,   the ECO stage ended at 59 of 851
+     detailed route, the rest routed in a second  30 after the pass
+R228 the trunk nets named to be routed first,     as R224            the first route byte for byte R224's
+     in the first route and in each ECO round
+R229 signal wires within 1.5 or 2.5 um of the     50 and 51 of 950   moved trunk wires add 11 and 17 nets,
+     off-rule pieces taken out, the 60 nets                          clk skew 0.585 and 0.594 ns
+     routed again first
+R230 the 60 routed again alone with vias held     60 of 950          50 without it
+     inside the pins up to met3
+==== ============================================ ================== ======================================
+
+The trunk alone leaves as many nets off the rule as the whole design, so
+the misses come from the trunk's own wires. Most are the input of a tree
+inverter or delay cell whose output net is a trunk net too. The two pins
+lie a few microns apart, and with double width and spacing only every
+second met3 track can carry one of the two nets past them. Where the output
+takes the track over the pins, the input's via stack lands two or three
+tracks away. On R227's clk_sector_4 (inv_6), the output rises to met3 at
+y = 506.94 um beside its pin, and the input's met2 runs from its pin
+(y = 506.995 to 507.245 um) up to met3 at 508.98 um, 1.735 um past the
+pin, where the track at 508.30 um lies within reach.
+
+Commit 4fc97a8 adds a step at the end of the ECO stage that moves such a
+via stack to a met3 track within reach on the routed database, with a met3
+joint at the rule's width back to the old place or with the whole met3
+piece and the met4 end moved along, and lets the router's rule check judge
+each move (flow/trunk_width.tcl, section Via landing). A move that touches
+a violation tries the next form or track. Like the width step it is a
+trial kept only if no ECO check fails. On R224's final database alone
+(R231) it took the count from 60 to 50 with the whole piece moved, to 49
+with the joint as a second form, and to 44 with the joint also where the
+met3 runs on past the via. In the ECO stage on R224's detailed route
+(R232) the trial is kept:
+
+.. code-block:: text
+
+   via stacks moved within the pin-access reach               21
+   trunk nets off the rule before, after                   60 44
+
+No router violation is left, and clk insertion (3.354 ns), skew (0.541 ns)
+and transition (0.476 ns) stay as they were.
+
+Rail stacks at the first route's edges (R233, R234)
+===================================================
+
+The kept rail stacks were taken out of the gcells of the first route's 243
+edges over capacity, where their rail piece kept another, and the first
+route was made again (R233, the global route stage alone on R224's tree).
+The router then saw the freed tracks: 175 stack shapes out, 142 edges
+after the new first route and 12 (12 tracks) at the end, setup +0.443 ns.
+With the gcells within 7 um as well (690 shapes) the stage ended at 15 edges
+with setup at -0.170 ns. Carried through the detail route and ECO stages
+(R234), the 12-edge route needed six ECO rounds, which left clk at 2.876
+to 3.523 ns, over the 3.5 ns insertion limit, with a skew of 0.647 ns and
+77 of 1,060 trunk nets off the rule. The change is not kept.
+
+The layout with via landing (R235 to R237)
+==========================================
+
+R235 is ``make gds THREADS=4`` with an empty HOME in the working tree, with
+the flow of commit 4251852, which also names flow/trunk_width.tcl among
+the inputs of the detail route stage, since that stage sources it. The
+stages from the clock tree on ran again. The global and detailed routes
+are byte for byte R224's, the ECO stage keeps the via landing as in R232,
+and final.v is byte for byte R224's, since only wires moved. The project's
+clock check on it reads:
+
+.. code-block:: text
+
+   PASS insertion delay clk                3.354 ns, limit 3.50 ns
+   PASS skew clk                           0.541 ns (2.812 to 3.354 ns), limit 0.60 ns
+   PASS clock transition                   0.476 ns worst of 20092 pins, 0 over the 0.50 ns limit, 0 without a transition
+   FAIL trunk wiring                       44 of 950 trunk nets off the rule, 0 not routed
+
+Scan shift through every chain, four-state outputs and the 28 floorplan and
+scan targets pass. ``signoff run --record --out build/signoff_record`` on
+it (R236, 43 minutes, empty HOME) ended SIGNOFF PASS with 29 checks and
+wrote runs/signoff.csv (commit 6f62eda). The table compares it with the
+record of R224's layout.
+
+=============================== ================ ================
+Figure                          R225             R236
+=============================== ================ ================
+Global route, edges (tracks)    17 (17)          17 (17)
+Trunk nets off the rule         60 of 950        44 of 950
+Setup, worst of both modes      +0.581 ns        +0.561 ns
+Hold at ff_n40C_1v95            +0.062 ns        +0.062 ns
+Clock insertion, skew           3.354, 0.541 ns  3.354, 0.541 ns
+Clock-pin slew at tt_025C_1v80  133.18 ps        133.18 ps
+Power at the workload           125.19 mW        125.21 mW
+Static IR drop                  0.123% (2.22 mV) 0.123% (2.22 mV)
+Cell area                       1,093,350 um2    1,093,350 um2
+Wire length                     5.44 m           5.44 m
+=============================== ================ ================
+
+The moved wires cost 20 ps of setup in sign-off's timing and nothing
+elsewhere.
+
+R237 is ``make signoff THREADS=4`` on a clean clone of commit 6f62eda with
+an empty build folder and an empty HOME (58 minutes). Its final.def and
+final.v are byte for byte R235's. The sign-off command ends SIGNOFF PASS
+with 29 checks, the record 17 of 17, and ``signoff lock`` in the working
+tree ends LOCK PASS.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 654 s
+   PASS  lvs          11 of 11 items passed, 1260 s
+   PASS  drc          3 of 3 items passed, 1928 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hydraulic_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The project's checks read as on R235, and trunk wiring fails on 44 of 950
+trunk nets, so make exits 2. On R227's final database the via landing had
+stopped the step on a violation box that the router's report wrote with
+spaces inside the brackets. Commit 90b9b7f reads that form too (59 to 38 of
+851 trunk nets there), and ``make gds`` at it writes R235's final.def and
+final.v again (R238).
+
 Findings
 ========
 
@@ -231,11 +360,17 @@ Findings
   quarter to a half of the edges. Band N at half its sites while placing
   lowers the count further on the draws that can be compared.
 - The count left (17 on seed 8, 12 to 56 on others) lies mostly in the
-  gcell columns of the kept rail stacks, one track over each. It is over
+  gcell columns of the kept rail stacks, one track over each. Stacks taken
+  out where the first route overflows end seed 8's tree at 12 edges, but
+  the layout that follows misses the insertion limit. The count is over
   the 2 edges listed before the cam phase, and the overflow item stays open.
 - Trunk nets routed again alone after the first detailed route halve the
   nets off the rule there (44 to 29 on seed 8), but the ECO rounds bring
   the count back to 83, and a pass after them moves the clock arrivals
-  past the ECO stage's bounds. The layout ends at 60 of 950 trunk nets, the
-  same share as the 45 of 715 listed before the cam phase (6.3%) but more
-  nets, and the trunk item stays open.
+  past the ECO stage's bounds.
+- Most of the rest are via stacks that the router lands a track or two
+  beyond the check's reach beside the cell's own output net. Moved on the
+  routed database under the router's rule check, they take the layout to
+  44 of 950 trunk nets, within the 45 listed before the cam phase. The
+  check still fails, since its target is zero, and the trunk item stays
+  open with that figure.
