@@ -64,8 +64,8 @@ were not run on R237, so the integration notes, doc/generated/model_timing.rst
 and runs/timing_reports.rst still give R68's figures.
 
 CI (`bash .ci/run`, which runs `make ci`) passed on a clean clone of commit
-d5605bf with an empty HOME (10 passed, 0 failed, 9 min); the commits after
-it change run records, documents and one comment.
+dec1392 with an empty HOME (10 passed, 0 failed, 7 min); the commit after
+it changes this paragraph only.
 
 ## Targets and results
 
